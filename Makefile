@@ -10,9 +10,11 @@ PLACED ?= $(RESULTS)/3_place.odb
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 
+VIEWS := build/views
+
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
-	check-placed xprop function early ci \
-	clean-synth clean-floorplan clean-place
+	check-placed xprop function early ci cts route finish views macro-liberty scan-flush \
+	measure signoff clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
 synth:
@@ -45,6 +47,37 @@ place-repair: place
 timing-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
 
+# Clock trees, with setup and hold repair at both corners
+cts: place
+	$(ORFS) cts
+
+# Global and detailed routing, and filler cells
+route: cts
+	$(ORFS) route
+
+# Final database, netlist, parasitics and GDS
+finish: route
+	$(ORFS) finish
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# Each corner's timing view is written in a session of its own, since with both
+# corners loaded the fast view takes the slow corner's delays.
+views: finish
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/rru.gds
+	cp $(RESULTS)/rru.lef $(RESULTS)/rru_slow.lib $(RESULTS)/rru_fast.lib $(VIEWS)/
+	cp $(RESULTS)/6_final.v $(VIEWS)/rru.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/rru.spef
+	cp constraints/func.sdc $(VIEWS)/rru_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/rru_shift.sdc
+
+# SRAM Liberty for power analysis, without the macro's own power
+macro-liberty:
+	mkdir -p $(VIEWS)
+	python3 flow/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib $(VIEWS)/fakeram_32x46.lib
+
 # Floorplan and scan targets on the placed design
 check-floorplan:
 	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py \
@@ -61,6 +94,15 @@ clean-floorplan:
 clean-place:
 	$(ORFS) clean_place
 
+clean-cts:
+	$(ORFS) clean_cts
+
+clean-route:
+	$(ORFS) clean_route
+
+clean-finish:
+	$(ORFS) clean_finish
+
 # Placed design against the flow's own rules
 check-placed:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed \
@@ -71,11 +113,11 @@ xprop:
 	tests/xprop/run.sh
 
 # Function checks of the sign-off command
-function:
+function: macro-liberty
 	signoff run signoff/rru.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # Constraints and taps on the globally placed database
-early:
+early: macro-liberty
 	signoff run signoff/rru.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # Continuous integration

@@ -493,7 +493,8 @@ An access to a core register while the core domain is in reset, and one that a
 core reset cuts off, ends with an ERROR response, and a write that ended so may
 or may not have taken effect. A core reset shorter than three ``fabric_clk``
 cycles may go unseen by the fabric side. An access in flight then completes
-with OKAY, and a write may or may not take effect.
+with OKAY, a write may or may not take effect, and the data of a read is
+undefined.
 
 After a fabric reset the slave waits until the acknowledge from the core side
 reads low before it raises a new request, so an access cut off by a fabric reset

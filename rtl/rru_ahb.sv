@@ -149,36 +149,31 @@ module rru_ahb #(
   assign ahb_hreadyout = hreadyout_reg & ~rst;
 
   // capture address and direction
+  // The held bus has no reset. The core samples it behind the synchronized
+  // request, which falls two core cycles after a fabric reset drops the
+  // request, so clearing it at reset could change it under a core access.
   rru_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (take_address | rst),
+    .enable      (take_address),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    if (rst) begin
-      bridge_write <= 1'b0;
-      bridge_addr  <= '0;
-    end else begin
-      bridge_write <= ahb_hwrite;
-      bridge_addr  <= ahb_haddr[11:2];
-    end
+    bridge_write <= ahb_hwrite;
+    bridge_addr  <= ahb_haddr[11:2];
   end
 
   // capture write data in the data phase
   rru_clock_gate u_wdata_gate (
     .clk         (clk),
-    .enable      (take_wdata | rst),
+    .enable      (take_wdata),
     .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
-    if (rst)
-      bridge_wdata <= '0;
-    else
-      bridge_wdata <= ahb_hwdata;
+    bridge_wdata <= ahb_hwdata;
   end
 
   // load read data
