@@ -14,7 +14,7 @@ VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
 	check-placed xprop function early ci cts route finish views macro-liberty scan-flush \
-	measure signoff clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
+	measure measure-cells signoff clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
 synth:
@@ -77,6 +77,27 @@ views: finish
 macro-liberty:
 	mkdir -p $(VIEWS)
 	python3 flow/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib $(VIEWS)/fakeram_32x46.lib
+
+# Clock skew and insertion delay, one corner a session, and the cell mix
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_SDC ?= $(RESULTS)/6_final.sdc
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CELL_DB ?= $(RESULTS)/6_final.odb
+MEASURE := build/measure
+
+measure-clocks-%:
+	openroad -exit -no_init -no_splash -threads 2 -python scripts/measure_clocks.py \
+		--odb $(CLOCK_DB) --sdc $(CLOCK_SDC) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+		--corner $* --out $(MEASURE)/clocks
+
+measure-cells:
+	openroad -exit -no_init -no_splash -python scripts/measure_cells.py --odb $(CELL_DB) --out $(MEASURE)/cells
+
+measure: measure-clocks-slow measure-clocks-fast measure-cells
+
+# Scan shift through every chain of the final netlist
+scan-flush:
+	tests/scan/run.sh
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

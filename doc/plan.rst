@@ -180,9 +180,19 @@ core is in reset ends with an ERROR response.
 
 Both resets are asynchronous at the pins, synchronized by ``rru_reset_sync`` and
 used synchronously. A reset of one domain leaves the other running. Every
-``rru_clock_gate`` has the domain's synchronized reset ORed into its enable, so
-the reset reaches the gated flops. The macros hang on the register tree beside
-their address registers.
+``rru_clock_gate`` in front of registers with a reset value has the domain's
+synchronized reset ORed into its enable, so the reset reaches the gated flops.
+The bridge's held address, direction and write data have no reset, because the
+core may still sample them for two cycles after a fabric reset drops the request.
+
+Each clock has one tree of BUFx12 LVT buffers, with the clock gates as inner
+nodes and their registers balanced against the ungated ones. The SRAM clock pins
+are taken off the net before the tree is built and each is then connected to the
+nearest leaf of the ungated ``core_clk`` tree, so that the macros are clocked
+with their address registers and not on a tree of their own. The constraints
+are read again once the tree is built, since the port budgets count from the
+registers' mean clock arrival, and setup and hold are then repaired at the slow
+and fast corners.
 
 Modes and scan
 --------------
