@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
-	check-placed xprop function early ci cts route finish views macro-liberty scan-flush \
+	check-placed xprop function early ci cts route finish eco views macro-liberty scan-flush \
 	measure measure-cells signoff clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
@@ -51,13 +51,30 @@ timing-place:
 cts: place
 	$(ORFS) cts
 
-# Global and detailed routing, and filler cells
+# Global routing, a hold pass of its own, then detailed routing and filler cells
 route: cts
+	$(ORFS) grt
+	test -f $(RESULTS)/5_1_grt_hold.done -a $(RESULTS)/5_1_grt_hold.done -nt $(RESULTS)/4_cts.odb || \
+		{ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold && \
+		touch $(RESULTS)/5_1_grt_hold.done; }
 	$(ORFS) route
 
 # Final database, netlist, parasitics and GDS
 finish: route
 	$(ORFS) finish
+
+# Timing ECO on the routed database, as the flow variant eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/rru/eco
+ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco
+
+eco: route
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_start.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_start.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 # Each corner's timing view is written in a session of its own, since with both
@@ -98,6 +115,12 @@ measure: measure-clocks-slow measure-clocks-fast measure-cells
 # Scan shift through every chain of the final netlist
 scan-flush:
 	tests/scan/run.sh
+
+# Full sign-off of rru, with the project's own scripts
+signoff: views macro-liberty
+	$(MAKE) --no-print-directory scan-flush
+	$(MAKE) --no-print-directory measure
+	signoff run signoff/rru.toml --out build/signoff/rru
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

@@ -1,0 +1,33 @@
+--- a/rtl/rru_replay_ctrl.sv
++++ b/rtl/rru_replay_ctrl.sv
+@@ -215,7 +215,19 @@
+   assign reject = request_check & ~request_fits[request_group_q];
+ 
+   // choose restart or lower
+-  assign restart = accept;
++  logic [4:0] lower_left;
++  logic       request_later;
++  logic       request_at_end;
++  logic       lower;
++
++  // An accepted request is never younger than the end point, so any accepted request other than
++  // the end point itself is older and may lower it.
++  assign lower_left = word_gap(request_word, bank_word(replay_word_q, request_bank));
++  assign request_later = lower_left < batches_left_q;
++  assign request_at_end = (request_bank == end_bank_q) & (request_limit == end_limit_q)
++                        & (lower_left == batches_left_q - 5'd1);
++  assign lower = accept & addressing_q & request_later & ~request_at_end;
++  assign restart = accept & ~lower;
+ 
+   // check the retire
+   logic retire_ok;
+@@ -331,6 +343,9 @@
+     if (restart) begin
+       batches_left_d = request_left;
+     end
++    if (lower) begin
++      batches_left_d = lower_left;
++    end
+   end
+ 
+   // mask the banks of a batch and put them in age order
