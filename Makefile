@@ -14,7 +14,7 @@ VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
 	check-placed xprop function early ci cts route finish eco views macro-liberty scan-flush \
-	measure measure-cells signoff clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
+	measure measure-cells picture signoff clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
 synth:
@@ -115,6 +115,13 @@ measure: measure-clocks-slow measure-clocks-fast measure-cells
 # Scan shift through every chain of the final netlist
 scan-flush:
 	tests/scan/run.sh
+
+# Placement picture of the final database, flops coloured by unit
+PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
+
+picture:
+	klayout -zz -rd def_file=$(RESULTS)/6_final.def -rd lef_files=$(PICTURE_LEFS) \
+		-rd png_file=doc/placed.png -r flow/layout_picture.py
 
 # Full sign-off of rru, with the project's own scripts
 signoff: views macro-liberty

@@ -37,9 +37,10 @@ design["bench"]["files"] = [os.path.join(copy, name) for name in design["bench"]
 
 plusargs = []
 for entry in design["bench"]["plusargs"]:
-    name = entry.split("=", 1)[1]
+    test, _, rest = entry.partition(" ")
+    name = test.split("=", 1)[1]
     if os.path.exists(f"tests/cases/b0_{name}.stim"):
-        entry = f"+test=b0_{name}"
+        entry = f"+test=b0_{name} {rest}".strip()
     plusargs.append(entry)
     print(f"b0: bench run {entry}")
 for stim in sorted(glob.glob("tests/cases/b0_*.stim")):

@@ -24,15 +24,13 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set inst [odb::dbInst_create $block $buffer_master "port_buffer_[regsub -all {[^A-Za-z0-9]} $name _]"]
   set inner [odb::dbNet_create $block "port_net_[regsub -all {[^A-Za-z0-9]} $name _]"]
+  foreach iterm $iterms { $iterm disconnect; $iterm connect $inner }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $iterms { $iterm disconnect; $iterm connect $inner }
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $inner
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
   }
   lassign [$bterm getFirstPinLocation] found x y
   $inst setLocation $x $y

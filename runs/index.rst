@@ -2,9 +2,11 @@ Runs
 ====
 
 Each run below decided something, and has a record of its own. Slack is the
-worst ``core_clk`` setup slack at the slow corner, with placement parasitics and
-ideal clocks, from ``make timing-place``. Hold, overflow and DRC figures need a
-clock tree and routing, which no run has reached yet.
+worst ``core_clk`` setup slack at the slow corner at the last stage reached:
+with placement parasitics and ideal clocks from ``make timing-place`` for runs 01
+to 04, and with global-route parasitics and the built tree for run 05. Hold is
+the worst hold slack at the fast corner there. No run has reached extraction or
+a routed DRC count yet.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +56,12 @@ clock tree and routing, which no run has reached yet.
      - not run
      - not run
      - 11,491
+   * - `05 <05-first-full-pass.rst>`_
+     - Global routing (detailed routing not finished)
+     - 108,343
+     - -34.8
+     - -2.13
+     - +10.0
+     - 0
+     - not run
+     - 11,727

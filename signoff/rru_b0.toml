@@ -15,7 +15,7 @@ synth = "build/b0/flow/results/asap7/rru/b0/1_2_yosys.v"
 odb = "build/flow/results/asap7/rru/eco/6_final.odb"
 gds = "build/flow/results/asap7/rru/eco/6_final.gds"
 
-# The macros, the clock tree and the pins stay as routed for A0.
+# The ports, pins, die and clock tree stay as routed for A0.
 [frozen]
 start = "build/flow/results/asap7/rru/base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]

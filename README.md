@@ -6,32 +6,37 @@ rename group in nine fakeram_32x46 macros, and after a recovery request rebuilds
 speculative map by copying the retirement map and replaying the surviving groups,
 three a cycle. Two-bit reference counts on the 256 physical tags let eliminated
 moves share a tag, and a background walk returns squashed tags to the allocator.
-The block is flat, in ASAP7, for `core_clk` at 850 MHz with an AHB-Lite register
+The block is flat, one level named `rru`, in ASAP7, for `core_clk` at 850 MHz with an AHB-Lite register
 port on `fabric_clk` at 400 MHz.
 
 ![Placed rru, flops coloured by unit, macros in black](doc/placed.png)
 
-The picture is the detailed placement of run 03 (flops of `rru_smap` blue,
+The picture is the placement of run 05 after global routing (flops of `rru_smap` blue,
 `rru_replay_merge` orange, `rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl`
 purple, registers and AHB slave pink and grey, other cells light grey).
 
 ## Targets and results
 
-The design is **not signed off**. It has been placed, not routed, so the sign-off
-run has only been made for the checks that need no layout.
+The design is **not signed off**. Run 05 has taken it through the clock tree and
+global routing with timing repair; detailed routing has not finished, so the
+checks that need the routed layout (timing, power, IR drop, DRC, LVS) have not
+been run.
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
-| Full log replay | at most 32 cycles | 32 | bench `workload`, commit b75a162 |
+| Full log replay | at most 32 cycles | 32 | bench `workload`, commit 924f8d3 |
 | Recovery latency over ceil(k/3)+3 | at most 0 | 0 | bench, every recovery of every run |
-| Bench, mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, commits b75a162 and 7a34b3c |
-| Coverage | 90% of lines and branches | 99.07% and 99.10% | `signoff --only coverage`, commit b75a162 |
-| Cells | about 50,000 | 108,482 at synthesis (10,119 buffers) | run 04, commit 3d77055 |
-| Utilization at floorplan | 48% | 47.9%, 49.5% placed | runs 03 and 04 |
-| core_clk setup at SS after placement | within 5% (-59 ps) | -24.9 ps, TNS -0.48 ns | run 04, commit 3d77055 |
-| SLVT share | at most 25% | 0% (LVT only, RVT for the port driver and clock gates) | run 04 netlist |
-| Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 89 | run 03 |
-| Hold at FF, routing, DRC, LVS, IR drop | sign-off clean | not run | |
+| Bench, mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, commit 924f8d3 |
+| Coverage | 90% of lines and branches | 99.08% and 99.09% | `signoff --only coverage`, commit 924f8d3 |
+| Cells | about 50,000 | 108,343 at synthesis | run 05 |
+| Utilization | 48% at floorplan | 47.9% at floorplan, 50.8% after global routing | run 05, `scripts/measure_cells.py` |
+| core_clk setup at SS | met after extraction | -34.8 ps at global routing (estimate) | run 05 |
+| Hold at FF | met after extraction | +10.0 ps at global routing (estimate) | run 05 |
+| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 62.9 / 55.5 ps, fabric_clk 11.8 / 7.7 ps | run 05, `scripts/measure_clocks.py` |
+| SLVT share | at most 25% | 0% (LVT, with RVT clock gates) | run 05, `scripts/measure_cells.py` |
+| Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 89; flush passes on the run-04 netlist | `tests/scan/run.sh` |
+| Netlist against synthesis | proved equal | equal on the global-route database | `signoff --only equiv,structure`, run 05 |
+| Routing, DRC, LVS, power, IR drop | sign-off clean | not run | |
 
 Open items are listed in `signoff/pending`, with their figures.
 
@@ -55,7 +60,12 @@ and the four-state reset simulation. It prints `N passed, N failed` last.
 
 | Command | What it does |
 | --- | --- |
-| `make synth`, `make floorplan`, `make place` | The flow stages, into `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The flow stages, into `build/flow` |
+| `make eco` | Timing ECO on the routed database, as the flow variant `eco` |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, into `build/views` |
+| `make signoff` | The whole flow, the views, the scan flush, the measurements and `signoff run signoff/rru.toml` |
+| `make scan-flush` | Shifts a pattern through every chain of the final netlist at 100 MHz |
+| `make measure` | Clock skew and insertion delay at both corners, and the cell mix and utilization |
 | `make outline` | The die and core from the synthesized area, into `flow/outline.txt` |
 | `make timing-place` | Setup at the slow corner after placement, by unit |
 | `make check-placed PLACED=...` | Unconstrained endpoints, constraints that match nothing, macro legality, supplies |
