@@ -14,7 +14,7 @@ VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
 	check-placed xprop function early ci cts route finish eco views macro-liberty scan-flush \
-	measure measure-cells picture signoff clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
+	measure measure-cells picture signoff b0-copy b0-synth b0-function clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
 synth:
@@ -54,7 +54,7 @@ cts: place
 # Global routing, a hold pass of its own, then detailed routing and filler cells
 route: cts
 	$(ORFS) grt
-	test -f $(RESULTS)/5_1_grt_hold.done -a $(RESULTS)/5_1_grt_hold.done -nt $(RESULTS)/4_cts.odb || \
+	test $(RESULTS)/5_1_grt_hold.done -nt $(RESULTS)/5_1_grt.odb || \
 		{ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold && \
 		touch $(RESULTS)/5_1_grt_hold.done; }
 	$(ORFS) route
@@ -75,6 +75,16 @@ eco: route
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+
+# B0 revision: the patched copy, its synthesis and its function checks
+b0-copy:
+	eco/b0_copy.sh
+
+b0-synth: b0-copy
+	eco/b0_synth.sh
+
+b0-function: b0-copy macro-liberty
+	signoff run signoff/rru_b0.toml --only lock,design,bench,coverage,mutants -j 4 --out build/b0/signoff_function
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 # Each corner's timing view is written in a session of its own, since with both

@@ -12,8 +12,8 @@ size_ratio = 0.75
 # synthesized again, for the equivalence proof.
 [files]
 synth = "build/b0/flow/results/asap7/rru/b0/1_2_yosys.v"
-odb = "build/flow/results/asap7/rru/eco/6_final.odb"
-gds = "build/flow/results/asap7/rru/eco/6_final.gds"
+odb = "build/flow/results/asap7/rru/b0/6_final.odb"
+gds = "build/flow/results/asap7/rru/b0/6_final.gds"
 
 # The ports, pins, die and clock tree stay as routed for A0.
 [frozen]
