@@ -56,9 +56,52 @@ Runs
      - Even and odd walk bounds in every group, and a retire meeting a move or a
        walk of one shared tag in all slot pairs
 
-The eleven runs take about 6 s of simulation together. In commit 3d77055 the
-sign-off command measured 99.07% of lines and 99.10% of branches, and its mutant
+The eleven runs take about 6 s of simulation together. In commit 924f8d3 the
+sign-off command measured 99.08% of lines and 99.09% of branches, and its mutant
 draw caught 27 of 30 over all modules and 19 of 20 in control logic.
+
+Netlist and layout tests
+------------------------
+
+Three scripts of the project check what the sign-off command does not. Each was
+run once on a bad input and failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Bad input that it failed on
+   * - ``tests/scan/run.sh``
+     - Traces the eight chains from ``scan_in`` to ``scan_out`` in the netlist,
+       then shifts a PRBS pattern of the chain's length plus 64 bits through
+       each in Icarus at 100 MHz with ``scan_en`` and ``test_mode`` high, and
+       compares every bit that leaves the chain, allowing for the inversion of
+       SDFH's QN
+     - ``--break 3`` rewires one SI pin of chain 3, and the trace and the flush
+       both fail (313 of 641 bits wrong)
+   * - ``scripts/measure_clocks.py``
+     - Insertion delay and skew of each clock at the flops, macros and clock
+       gates, one corner a session
+     - The placed database before the tree, on which no register has a clock
+       buffer
+   * - ``scripts/measure_cells.py``
+     - Threshold voltage mix by count and area, and the utilization
+     - The synthesized database, with no cell placed, and a copy with an
+       ``INVx2_ASAP7_75t_SRAM`` cell
+
+On the stitched netlist of run 04 the flush passed on all chains in 2.5
+minutes: seven ``core_clk`` chains of 575 to 577 flops and one ``fabric_clk``
+chain of 89. It has not yet run on a routed netlist. The kit's RVT models stand
+in for the LVT cells, which have the same logic, and each scan flop gets a 50 ps
+clock-to-output delay so that the zero-delay clock tree does not race.
+
+The B0 revision is checked by the same bench on a patched copy of the RTL
+(``make b0-function``). Six cases from the model with the B0 rule replace their
+A0 versions where the outcome differs, and ``b0_end_point`` drives requests that
+lower the end point twice in one replay, at the last batch and across the
+bank's word wrap. On the B0 RTL the sign-off command measured 99.08% of lines
+and 99.10% of branches, with mutants at 26 of 30 and 19 of 20.
 
 Known weaknesses
 ----------------
@@ -86,6 +129,12 @@ proof was not attempted.
        reaches few such cycles for a given tag and slot
    * - Bit 9 of the RECOVERIES counter (control draw)
      - Needs 512 accepted requests in one run, longer than the runs
+
+On the B0 RTL one more mutant of the reference counts (``rru_refcount.sv`` line
+314) survives, because the A0 ``shared_tags`` case caught it with two
+mismatches and its B0 copy takes another course after its first lowering. That
+leaves B0 exactly at the bar of 26 of 30. A directed share-bit case would catch
+it in both revisions and has not been written.
 
 The pairs of update lanes that can carry one tag in one cycle are covered for
 94 of 153. The rest are allocation-and-walk pairs, which need a move of a tag in

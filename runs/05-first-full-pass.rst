@@ -161,9 +161,31 @@ Renaming each such net clears it, and with that done on the same database:
 netlist are written, and ``flow/cts_pre.tcl`` buffers an output port on the
 port's own net, so that a later run does not make them.
 
+Detailed routing
+----------------
+
+The first pass of the detailed router took 52 minutes at 8 threads and left
+58,842 markers, and the second pass had reached 10% after 11 minutes, so the
+run was stopped there:
+
+.. code-block:: text
+
+   Viol/Layer        M1     V1     M2     V2     M3     V3     M4     M5     M6
+   EOL                0      0   4261      0    940      0    588     21      2
+   Metal Spacing    399      0   1706      0   2891      0    980     68     45
+   Recheck            8      0   5147      0   3489      0   1244    342    128
+   Short              0      1   6577    197   1253     33   1253     83    242
+   eolKeepOut         0      0  19866      0   3125      0   2814    123      6
+
+Most markers are on M2 and M3, where global routing had used 62% and 45% of the
+tracks, while M5 carried 18% and M7 2%. The global router's stock adjustment is
+0.25 on every layer, which leaves it free to fill M2 up to the pins' own
+needs. Run 06 reserves more of M2 to M4 (``flow/fastroute.tcl``), so that the
+long connections move up.
+
 Not checked
 -----------
 
-Detailed routing was still running when this record was written. Extraction,
-sign-off timing, power, IR drop, DRC and LVS, the scan flush of the final
-netlist and the hand-off views have not been run on this layout.
+Extraction, sign-off timing, power, IR drop, DRC and LVS, the scan flush of the
+final netlist and the hand-off views need a routed layout and have not been
+run.

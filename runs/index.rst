@@ -57,7 +57,7 @@ a routed DRC count yet.
      - not run
      - 11,491
    * - `05 <05-first-full-pass.rst>`_
-     - Global routing (detailed routing not finished)
+     - Detailed routing, first pass (58,842 markers, stopped)
      - 108,343
      - -34.8
      - -2.13
