@@ -180,7 +180,7 @@ run was stopped there:
 Most markers are on M2 and M3, where global routing had used 62% and 45% of the
 tracks, while M5 carried 18% and M7 2%. The global router's stock adjustment is
 0.25 on every layer, which leaves it free to fill M2 up to the pins' own
-needs. Run 06 reserves more of M2 to M4 (``flow/fastroute.tcl``), so that the
+needs. Run 06 reserves more of M2 to M4 (``flow/grt_pre.tcl``), so that the
 long connections move up.
 
 Not checked
