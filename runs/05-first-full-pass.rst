@@ -154,8 +154,10 @@ Renaming each such net clears it, and with that done on the same database:
 
 .. code-block:: text
 
-   PASS  structure    7 of 7 items passed
-   PASS  equiv        6 of 6 items passed
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  equiv        6 of 6 items passed, 153 s
+   PASS  gatesim      22 of 22 items passed, 416 s
+   PASS  rtl          6 of 6 items passed, 910 s
 
 ``flow/final_pre.tcl`` now renames these nets before the final database and
 netlist are written, and ``flow/cts_pre.tcl`` buffers an output port on the

@@ -35,7 +35,7 @@ been run.
 | Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 62.9 / 55.5 ps, fabric_clk 11.8 / 7.7 ps | run 05, `scripts/measure_clocks.py` |
 | SLVT share | at most 25% | 0% (LVT, with RVT clock gates) | run 05, `scripts/measure_cells.py` |
 | Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 89; flush passes on the run-04 netlist | `tests/scan/run.sh` |
-| Netlist against synthesis | proved equal | equal on the global-route database | `signoff --only equiv,structure`, run 05 |
+| Netlist against synthesis and RTL | proved equal | equal, and the bench passes on it, on the global-route database | `signoff --only equiv,rtl,gatesim,structure`, run 05 |
 | Routing, DRC, LVS, power, IR drop | sign-off clean | not run | |
 
 Open items are listed in `signoff/pending`, with their figures.
