@@ -65,3 +65,12 @@ a routed DRC count yet.
      - 0
      - not run
      - 11,727
+   * - `06 <06-layer-adjustments.rst>`_
+     - Global routing from the run-05 tree, no repair
+     - 108,343
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 11,727
