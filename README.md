@@ -18,8 +18,10 @@ purple, registers and AHB slave pink and grey, other cells light grey).
 ## Targets and results
 
 The design is **not signed off**. Run 05 has taken it through the clock tree and
-global routing with timing repair; detailed routing has not finished, so the
-checks that need the routed layout (timing, power, IR drop, DRC, LVS) have not
+global routing with timing repair. Its detailed route left 58,842 markers after
+the first pass, mostly on M2, and was stopped; run 06 found global-route
+capacities that move a fifth of the M2 wiring up. No layout has been routed to
+the end, so the checks that need one (timing, power, IR drop, DRC, LVS) have not
 been run.
 
 | Target | Specification | Measured | Made by |
