@@ -65,8 +65,7 @@ finish: route
 
 # Timing ECO on the routed database, as the flow variant eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/rru/eco
-ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco
+ORFS_ECO := $(ORFS) FLOW_VARIANT=eco
 
 eco: route
 	mkdir -p $(ECO_RESULTS)
