@@ -30,15 +30,15 @@ been run.
 | Recovery latency over ceil(k/3)+3 | at most 0 | 0 | bench, every recovery of every run |
 | Bench, mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, commit 924f8d3 |
 | Coverage | 90% of lines and branches | 99.08% and 99.09% | `signoff --only coverage`, commit 924f8d3 |
-| Cells | about 50,000 | 108,343 at synthesis | run 05 |
-| Utilization | 48% at floorplan | 47.9% at floorplan, 50.8% after global routing | run 05, `scripts/measure_cells.py` |
-| core_clk setup at SS | met after extraction | -34.8 ps at global routing (estimate) | run 05 |
-| Hold at FF | met after extraction | +10.0 ps at global routing (estimate) | run 05 |
-| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 62.9 / 55.5 ps, fabric_clk 11.8 / 7.7 ps | run 05, `scripts/measure_clocks.py` |
-| SLVT share | at most 25% | 0% (LVT, with RVT clock gates) | run 05, `scripts/measure_cells.py` |
-| Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 89; flush passes on the run-04 netlist | `tests/scan/run.sh` |
-| Netlist against synthesis and RTL | proved equal | equal, and the bench passes on it, on the global-route database | `signoff --only equiv,rtl,gatesim,structure`, run 05 |
-| Routing, DRC, LVS, power, IR drop | sign-off clean | not run | |
+| Cells | about 50,000 | 108,343 at synthesis (98,538 logic cells) | run 05, RTL of commit 924f8d3 |
+| Utilization | 48% at floorplan | 49.3% after placement, 50.8% after global routing | run 05 (RTL 924f8d3, flow 7ec43ac), `scripts/measure_cells.py` |
+| core_clk setup at SS | met after extraction | -34.8 ps at global routing (estimate) | run 05 (RTL 924f8d3, flow 7ec43ac) |
+| Hold at FF | met after extraction | +10.0 ps at global routing (estimate) | run 05 (RTL 924f8d3, flow 7ec43ac) |
+| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 62.9 / 55.5 ps, fabric_clk 11.8 / 7.7 ps | run 05 (RTL 924f8d3, flow 7ec43ac), `scripts/measure_clocks.py` |
+| SLVT share | at most 25% | 0% (LVT, with RVT clock gates) | run 05 (RTL 924f8d3, flow 7ec43ac), `scripts/measure_cells.py` |
+| Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 89; flush passes on the run-04 netlist | `tests/scan/run.sh`, run 04 (commit 3d77055) |
+| Netlist against synthesis and RTL | proved equal | equal, and the bench passes on it, on the global-route database | `signoff --only equiv,rtl,gatesim,structure`, run 05 (RTL 924f8d3, names fixed as in commit 4a7357f) |
+| Routing, DRC, LVS, power, IR drop | sign-off clean | not run: detailed routing stopped at 58,842 markers | run 05 |
 
 Open items are listed in `signoff/pending`, with their figures.
 
