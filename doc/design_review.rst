@@ -123,3 +123,67 @@ or run that shows it fixed. Test names are runs of the top-level testbench
      - Two-stage picker: 32-tag segments keep lists of six, then the first six
        entries in segment order
      - ``workload`` (224 tags handed out after reset) and the placed timing run
+
+Later cases
+-----------
+
+A later reading of the plan against the requirements found the cases below.
+Each was worked through the specification and the RTL of the time, and each now
+has a directed test in the case named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - With P = 3, after the log has wrapped, only group 10 is live, and groups
+       11 and 12 still hold retired records with L = W = 6. Request (10, 5)
+       reads all three in batch 0, and a mask taken from L alone applies the
+       retired records over the recovered map
+     - serious
+     - None needed in the specification or RTL, which already mask every group
+       of the last batch past the end point to 0 by its place after O'
+     - ``recovery`` (wrapped end point)
+   * - R17
+     - Group 7 writes registers in slots 0 to 4 and holds a branch in slot 5.
+       With L set from the highest valid record, L = 5 and a request at the
+       branch (7, 5) is ignored, so rename goes on with wrong-path mappings
+     - serious
+     - Every allocation sets L = W = 6, and the valid bit alone says whether a
+       slot holds a mapping
+     - ``recovery`` (request at a slot without a destination, and at a group
+       with no valid record)
+   * - R18
+     - A fault on the first op of group O must squash every logged op. The
+       port names the youngest survivor, which lies in a retired group, so no
+       request could recover the map
+     - serious
+     - Slot 7 asks for a flush of the oldest live group after the retire of
+       the check cycle: the map is copied from ``rmap``, no batch is read and
+       the walk starts at that group
+     - ``recovery`` (flush alone, beside a retire, during a replay, and three
+       that are ignored)
+   * - R19
+     - With ``ahb_hready`` from another slave, a write addressed while the
+       fabric side is still in reset is not recorded, and its data phase ends
+       with OKAY once ``ahb_hreadyout`` rises, so the write is lost
+     - moderate
+     - In the first cycle out of reset, with ``ahb_hready`` low, the slave
+       ends the waiting data phase with ERROR
+     - ``reset_fabric`` (writes addressed in both reset cycles and in the
+       first cycle out)
+   * - R20
+     - If W = L were set only once the walk's decrements are made, the walk
+       could hold ``rn_ready`` low past the latency bound
+     - serious
+     - None needed. W = L is set at the end of the walk's read cycle, so the
+       group after the end point is free in cycle ``n + 2`` and ``rn_ready``
+       rises in cycle ``n + 3``
+     - Every case: the generator stops when ``rn_ready`` rises later than
+       ``ceil(k/3) + 3`` cycles after an accepted request with fewer than 96
+       live groups, and the testbench checks each marked bound

@@ -76,7 +76,8 @@ Lane-major buses hold lane 0 in the low bits. Lookup i is lane ``i / 3``, where
      - in
      - 1, 7, 3
      - core
-     - Recovery request: the op at (group, slot) and every older op survive
+     - Recovery request: the op at (group, slot) and every older op survive. Slot 7
+       asks for a flush, in which no op of the group or after it survives
    * - ``ft_valid``, ``ft_tag``
      - out
      - 6, 48
@@ -235,11 +236,14 @@ cycle c:
   youngest slot to a register wins;
 * the six records are written to the log, group g in bank ``g mod P`` at word
   ``g div P``;
-* ``L[g] = W[g] =`` the highest valid slot plus 1 (0 for a group with no valid
-  record), and ``N`` grows by 1;
+* ``L[g] = W[g] = 6``, and ``N`` grows by 1;
 * an increment of each valid record's new tag enters the update stage.
 
 ``rn_alloc_valid`` in a cycle with ``rn_ready`` low is ignored.
+
+Every slot counts toward L and W, whether or not its record is valid. A request
+can therefore name an op that writes no register, such as a branch, and the valid
+bit alone decides whether a record is replayed or walked.
 
 Ready
 ~~~~~
@@ -281,9 +285,9 @@ Request check
 ``rc_*`` are registered at the end of cycle 0, and the request (G, s) is checked
 in cycle 1 against the state of cycle 1, which includes an allocation of cycle 0
 and excludes a retire of cycle 0 (that one is applied in cycle 1). The request
-is accepted when ``off(G) < N`` and ``s < L[G]``. Otherwise it is ignored,
-counted as rejected, and ``rn_ready`` is high again in cycle 2 if nothing else
-holds it low.
+is accepted when ``off(G) < N`` and ``s < L[G]``, or when it is a flush (below).
+Otherwise it is ignored, counted as rejected, and ``rn_ready`` is high again in
+cycle 2 if nothing else holds it low.
 
 An accepted request updates the group state at the end of cycle 1:
 ``L[G] = s + 1``, ``L[g] = 0`` for every live g with ``off(g) > off(G)``
@@ -291,6 +295,25 @@ An accepted request updates the group state at the end of cycle 1:
 Groups that are not live keep their L, so a retired group is never walked. Squashed slots are thus exactly those
 with ``L <= slot < W``. When a retire with ``rt_last`` is applied in the same
 cycle 1, O also advances and N is reduced by 1 after that.
+
+A flush
+~~~~~~~
+
+A request with ``s = 7`` is a flush. It squashes group G and every younger
+group, so that no logged op survives, and it is used when the oldest op that has
+not retired must itself be squashed (a fault on the first op of a group, say).
+G must be the oldest live group after the retire of the check cycle, that is, O
+of cycle 1, or ``O + 1`` when a retire with ``rt_last`` for group O is applied in
+cycle 1. A flush is accepted when G is that group and is live. With no live
+group there is nothing to squash, and the request is ignored like any other that
+names no live op. The core must not retire a part of group G in the cycle before
+a flush of G.
+
+An accepted flush sets ``L = 0`` for G and every younger live group and leaves
+``N = 0`` once the retire of the cycle is applied. It restarts with ``k = 0`` and
+``n = 0``, so the restart copies ``rmap`` into ``smap``, no batch is read, and
+replay is in progress in the restart cycle only. The walk starts at G in cycle
+t+1, and ``rn_ready`` is high from cycle t+2 (cycle 3 for a request in cycle 0).
 
 Restart and replay
 ~~~~~~~~~~~~~~~~~~
@@ -300,7 +323,7 @@ rule below). A restart in cycle t:
 
 * copies ``rmap`` of cycle t into ``smap`` at the end of cycle t,
 * takes O of cycle t as the replay start O', sets the end point to (G, s) and
-  sets ``k = off(G) + 1`` and ``n = ceil(k / P)`` batches,
+  sets ``k = off(G) + 1`` (0 for a flush) and ``n = ceil(k / P)`` batches,
 * discards every batch addressed before cycle t, so no earlier batch writes the
   map after cycle t, and
 * stops the walk and moves its start to G.
@@ -336,6 +359,7 @@ when all of the following hold in cycle t2:
 
 * replay is still addressing batches, that is, the batch addressed in cycle t2
   is not the last,
+* (G2, s2) is not a flush,
 * (G2, s2) is older than the end point (G, s): ``off'(G2) < off'(G)``, or
   ``G2 = G`` and ``s2 < s``, where ``off'`` counts from O', and
 * G2 lies in a batch after the one addressed in cycle t2.
@@ -352,7 +376,8 @@ The walk
 ~~~~~~~~
 
 The walk returns the tags of squashed ops. It is enabled from the cycle after the
-last batch is addressed (cycle t+n for a restart in cycle t) up to the cycle
+last batch is addressed (cycle t+n for a restart in cycle t, and t+1 after a
+flush) up to the cycle
 before the next restart, and it starts at the group G of the end point. Each enabled cycle, while some group has ``W > L``, the
 walk visits one group V:
 
@@ -408,9 +433,13 @@ ignore writes, and count as core registers for the reset rule below. ``ahb_hrdat
 registered. An ERROR response is the usual two cycles, with ``ahb_hreadyout``
 low and then high, and ``ahb_hresp`` high in both.
 
-``ahb_hreadyout`` is low while the fabric domain is in reset, so a master that
-starts a transfer in the first cycle after ``fabric_rst_n`` rises waits until the
-slave is out of reset, and the transfer then completes normally.
+``ahb_hreadyout`` is low while the fabric domain is in reset. A transfer can still
+be addressed to the slave in reset when ``ahb_hready`` comes from another slave,
+and the slave records nothing of it. In the first cycle out of reset the slave
+therefore ends any data phase that waits on it with an ERROR response, and a
+write that ended so has no effect. When ``ahb_hready`` is high in that cycle, no
+data phase waits on the slave, and a transfer addressed in that cycle or later
+completes normally.
 
 .. list-table::
    :header-rows: 1

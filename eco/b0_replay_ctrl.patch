@@ -1,7 +1,7 @@
 --- a/rtl/rru_replay_ctrl.sv
 +++ b/rtl/rru_replay_ctrl.sv
-@@ -215,7 +215,19 @@
-   assign reject = request_check & ~request_fits[request_group_q];
+@@ -233,7 +233,19 @@
+   assign reject = request_check & ~accept;
  
    // choose restart or lower
 -  assign restart = accept;
@@ -11,17 +11,17 @@
 +  logic       lower;
 +
 +  // An accepted request is never younger than the end point, so any accepted request other than
-+  // the end point itself is older and may lower it.
++  // the end point itself is older and may lower it. A flush reads no batch and always restarts.
 +  assign lower_left = word_gap(request_word, bank_word(replay_word_q, request_bank));
 +  assign request_later = lower_left < batches_left_q;
 +  assign request_at_end = (request_bank == end_bank_q) & (request_limit == end_limit_q)
 +                        & (lower_left == batches_left_q - 5'd1);
-+  assign lower = accept & addressing_q & request_later & ~request_at_end;
++  assign lower = accept & ~request_flush & addressing_q & request_later & ~request_at_end;
 +  assign restart = accept & ~lower;
  
-   // check the retire
-   logic retire_ok;
-@@ -331,6 +343,9 @@
+   // accept the allocation
+   logic [2:0] alloc_count;
+@@ -337,6 +349,9 @@
      if (restart) begin
        batches_left_d = request_left;
      end

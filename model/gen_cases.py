@@ -11,8 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rru_model import (CoreInputs, RecoveryUnit, FAULTS, GROUPS, LOOKUPS, REGISTERS,
-                       REGISTER_ADDRESSES, SLOTS, highest_slot, make_record,
-                       record_fields)
+                       REGISTER_ADDRESSES, SLOTS, FLUSH_SLOT, make_record, record_fields)
 
 STIM_BITS = 368
 EXPECT_BITS = 212
@@ -22,6 +21,7 @@ OP_READ = 0
 OP_WRITE = 1
 OP_FABRIC_RESET = 2
 OP_CUT_READ = 3
+OP_RESET_WRITE = 4
 
 RESP_OKAY = 0
 RESP_ERROR = 1
@@ -54,7 +54,7 @@ class Entry:
     def __init__(self, group, records, cycle):
         self.group = group
         self.records = records
-        self.live = highest_slot(records)
+        self.live = SLOTS
         self.progress = 0
         self.cycle = cycle
 
@@ -231,15 +231,22 @@ class CaseBuilder:
             if not targets:
                 return None
             group, lowest = self.rng.choice(targets)
-            if lowest is None:
-                return (group, self.rng.randrange(8))
-            return (group, self.rng.randrange(lowest, 8))
+            slot = self.rng.randrange(8) if lowest is None else self.rng.randrange(lowest, 8)
+            if slot == FLUSH_SLOT and self.rob and self.rob[0].group == group and self.rob[0].progress:
+                slot = SLOTS
+            return (group, slot)
         return request
 
     def apply_request(self, request):
         group, slot = request
         for position, entry in enumerate(self.rob):
             if entry.group == group:
+                if slot == FLUSH_SLOT:
+                    if position:
+                        return False
+                    del self.rob[:]
+                    self.next_alloc = group
+                    return True
                 if slot < entry.live:
                     entry.live = slot + 1
                     del self.rob[position + 1:]
@@ -341,7 +348,14 @@ class CaseBuilder:
                 self.stats["ignored_alloc"] += 1
 
         # request after this cycle's allocation
+        # A flush names the oldest group after this cycle's retire, so that retire is chosen first,
+        # and only a whole group retires beside it.
         request = self.choose_request(request)
+        flush = request is not None and request[1] == FLUSH_SLOT
+        if flush:
+            chosen = self.choose_retire(True if retire is True else False)
+            if chosen is not None:
+                self.stats["flush_with_retire"] += 1
         if request is not None:
             inputs.request_valid = 1
             inputs.request_group, inputs.request_slot = request
@@ -352,7 +366,8 @@ class CaseBuilder:
             inputs.request_slot = self.rng.randrange(8)
 
         # retire
-        chosen = self.choose_retire(retire)
+        if not flush:
+            chosen = self.choose_retire(retire)
         for j in range(SLOTS):
             inputs.retire_dst[j] = self.rng.randrange(REGISTERS)
             inputs.retire_tag[j] = self.rng.randrange(256)
@@ -446,7 +461,7 @@ class CaseBuilder:
                                         if not model.in_reset() else None)
         outputs = model.step(inputs)
         self.vectors.append({"inputs": inputs, "outputs": outputs, "wait": wait,
-                             "accepted": None, "mark": None})
+                             "accepted": None, "mark": None, "full": model.N == GROUPS})
         self.last_lookup = list(inputs.lookup)
         self.close_windows()
 
@@ -465,6 +480,8 @@ class CaseBuilder:
                     self.stats["slot0"] += 1
                 if request[1] == 5:
                     self.stats["slot5"] += 1
+                if request[1] == FLUSH_SLOT:
+                    self.stats["flush"] += 1
                 if model.last_restart and model.last_k == 1:
                     self.stats["k1"] += 1
                 if self.vectors[-1]["inputs"].retire_last or any(
@@ -676,9 +693,13 @@ class CaseBuilder:
                     break
             if rise is None:
                 continue
+            # Only a full log may hold rename off past the bound.
             latency = rise - index
             excess = latency - ((k + self.P - 1) // self.P + 3)
             if excess > 0:
+                if not any(vectors[v]["full"] for v in range(index, rise)):
+                    raise RuntimeError(f"{self.name}: request at vector {index + 1} with k = {k} "
+                                       f"raised rn_ready after {latency} cycles")
                 self.stats["latency_held"] += 1
                 continue
             vector["mark"] = ((k + self.P - 1) // self.P + 3, k == GROUPS)
@@ -967,9 +988,80 @@ def scenario_dead_requests(builder):
     builder.wait_ready()
     builder.request(retired, 0)
     builder.wait_ready()
-    builder.request(builder.head(), 7)
+    builder.request(builder.head(), SLOTS)
     builder.wait_ready()
     builder.stats["dead_directed"] += 1
+
+
+def scenario_wrapped_end(builder, end=10):
+    # Retire every group until the end group comes next on a later lap, so that the two groups
+    # after it hold retired records with full slot counts.
+    builder.drain()
+    builder.settle()
+    registers = [1, 2, 3, 4, 5, 6]
+    model = builder.model
+    while (builder.next_alloc != end or model.log[(end + 1) % GROUPS] is None
+           or model.log[(end + 2) % GROUPS] is None):
+        builder.allocate([[Op(r) for r in registers]], retire=True)
+        builder.drain()
+    builder.allocate([[Op(r) for r in registers]], retire=False)
+    assert len(builder.rob) == 1 and builder.rob[0].group == end
+    builder.request(end, 5, retire=False, alloc=False)
+    builder.wait_ready(retire=False)
+    builder.settle()
+    builder.stats["wrapped_end"] += 1
+
+
+def scenario_no_destination(builder):
+    builder.drain()
+    builder.settle()
+    builder.allocate([[Op(10), Op(11), Op(12), Op(13), Op(14), None], [Op(15), Op(16)]],
+                     retire=False)
+    branch = builder.rob[-2]
+    builder.request(branch.group, 5, retire=False, alloc=False)
+    builder.wait_ready(retire=False)
+    builder.settle()
+    builder.allocate([[None] * SLOTS, [Op(17)]], retire=False)
+    empty = builder.rob[-2]
+    builder.request(empty.group, 2, retire=False, alloc=False)
+    builder.wait_ready(retire=False)
+    builder.settle()
+    builder.stats["no_destination"] += 1
+
+
+def scenario_flush(builder):
+    # flush of every live group
+    builder.drain()
+    builder.settle()
+    fill(builder, 8, ops=(2, 6))
+    builder.request(builder.head(), FLUSH_SLOT, retire=False, alloc=False)
+    builder.wait_ready(retire=False)
+    builder.settle()
+
+    # flush beside the retire of the oldest group, then one that names a retired group
+    fill(builder, 6, ops=(2, 6))
+    builder.tick(request=(builder.rob[1].group, FLUSH_SLOT), retire=True, alloc=False)
+    builder.wait_ready(retire=False)
+    builder.settle()
+    fill(builder, 6, ops=(2, 6))
+    builder.tick(request=(builder.rob[0].group, FLUSH_SLOT), retire=True, alloc=False)
+    builder.wait_ready(retire=False)
+    builder.settle()
+
+    # flush during a replay, with no live group, and of a group that is not the oldest
+    fill(builder, 40, ops=(1, 3))
+    target = builder.rob[-3]
+    builder.request(target.group, 2, retire=False, alloc=False)
+    builder.run(4, request=False, retire=False, alloc=False)
+    builder.request(builder.head(), FLUSH_SLOT, retire=False, alloc=False)
+    builder.wait_ready(retire=False)
+    builder.request(builder.head(), FLUSH_SLOT, retire=False, alloc=False)
+    builder.wait_ready(retire=False)
+    fill(builder, 4, ops=(2, 4))
+    builder.request(builder.rob[2].group, FLUSH_SLOT, retire=False, alloc=False)
+    builder.wait_ready(retire=False)
+    builder.settle()
+    builder.stats["flush_directed"] += 1
 
 
 def scenario_consecutive(builder):
@@ -1048,6 +1140,9 @@ def case_recovery(builder):
     builder.set_policy(ops=(3, 6))
     builder.run(40)
     scenario_dead_requests(builder)
+    scenario_wrapped_end(builder)
+    scenario_no_destination(builder)
+    scenario_flush(builder)
     builder.set_policy(ops=(3, 6), request=0.03, reject=0.3)
     builder.run(600)
     builder.ahb_block([("read", name) for name in CORE_REGISTERS])
@@ -1164,6 +1259,18 @@ def case_reset_fabric(builder):
             entry = builder.ahb_window_read("CTRL", length=90, immediate=1)
             entry["param_a"] = delay
             builder.run(90)
+
+    # writes addressed behind another slave's transfer, in the two cycles in reset and in the
+    # first cycle out of it
+    scratch = REGISTER_ADDRESSES["SCRATCH"]
+    builder.ahb_block([("write", "SCRATCH", 0x2468ACE0)])
+    for position, value in ((0, 0x11111111), (1, 0x22222222), (2, 0x33333333)):
+        builder.ahb_raw(OP_RESET_WRITE, scratch, data=value, param_a=4, param_b=position,
+                        resp=RESP_ERROR if position < 2 else RESP_OKAY)
+        if position == 2:
+            builder.model.write_register(scratch, value)
+        builder.run(60)
+        builder.ahb_block([("read", "SCRATCH")])
 
     # identification in the first cycle out
     builder.ahb_raw(OP_FABRIC_RESET, param_a=3)
@@ -1407,7 +1514,8 @@ CASES = {
 REQUIRED = {
     "workload": ["full_log", "wrap", "latency_marks", "accepted", "rejected"],
     "recovery": ["slot0", "slot5", "k1", "directed_move", "walk_restart", "second_in_replay",
-                 "second_in_walk", "dead_directed"],
+                 "second_in_walk", "dead_directed", "wrapped_end", "no_destination",
+                 "flush_directed", "flush", "flush_with_retire"],
     "collisions": ["consecutive_accepted", "alloc_in_request", "retire_in_request",
                    "retire_in_copy",
                    "walk_bank_wait"],

@@ -7,6 +7,7 @@ GROUPS = 96
 REGISTERS = 32
 TAGS = 256
 SLOTS = 6
+FLUSH_SLOT = 7
 LOOKUPS = 18
 SEGMENT = 32
 LIST_DEPTH = 6
@@ -168,8 +169,10 @@ class RecoveryUnit:
     def replay_active(self, cycle=None):
         cycle = self.cycle if cycle is None else cycle
         replay = self.replay
-        return (replay is not None
-                and replay.start <= cycle <= replay.start + replay.batches + 1)
+        if replay is None:
+            return False
+        last = replay.start + replay.batches + 1 if replay.batches else replay.start
+        return replay.start <= cycle <= last
 
     def outputs(self):
         if not self.known or self.sync[1] is None:
@@ -234,7 +237,14 @@ class RecoveryUnit:
         accepted = None
         if self.request_q is not None:
             group, slot = self.request_q
-            if self.offset(group) < N and slot < self.L[group]:
+            oldest = O
+            if retire is not None and retire["last"] and N > 0 and retire["group"] == O:
+                oldest = (O + 1) % GROUPS
+            if slot == FLUSH_SLOT:
+                fits = group == oldest and self.offset(group) < N
+            else:
+                fits = self.offset(group) < N and slot < self.L[group]
+            if fits:
                 accepted = (group, slot)
                 events["recoveries"] += 1
             else:
@@ -285,14 +295,14 @@ class RecoveryUnit:
                 restart = True
         if restart:
             group, slot = accepted
-            k = self.offset(group) + 1
+            k = 0 if slot == FLUSH_SLOT else self.offset(group) + 1
             batches = (k + P - 1) // P
             self.replay = Replay(cycle, O, group, slot, batches)
             self.last_k = k
             self.in_flight = []
             if "walk_resumes" not in self.faults or self.walk_from is None:
                 self.walk_group = group
-            self.walk_from = cycle + batches
+            self.walk_from = cycle + max(batches, 1)
 
         # batch address
         if (self.replay is not None
@@ -402,20 +412,17 @@ class RecoveryUnit:
                 written = [a | b for a, b in zip(records, self.log[group])]
             if not inputs.test_mode:
                 self.log[group] = written
-            highest = 0
-            for slot, record in enumerate(records):
-                if record_fields(record)[0]:
-                    highest = slot + 1
-            self.L[group] = highest
-            self.W[group] = highest
+            self.L[group] = SLOTS
+            self.W[group] = SLOTS
             self.N += 1
         if accepted is not None:
             group, slot = accepted
             position = self.offset(group)
+            flush = slot == FLUSH_SLOT
             for younger in range(position + 1, N):
                 self.L[(O + younger) % GROUPS] = 0
-            self.L[group] = slot + 1
-            self.N = position + 1
+            self.L[group] = 0 if flush else slot + 1
+            self.N = position if flush else position + 1
         if walk_read is not None:
             self.W[walk_read] = self.L[walk_read]
         if retire is not None and retire["last"]:
@@ -436,6 +443,7 @@ class RecoveryUnit:
         if "ready_late" in self.faults:
             request_seen = self.request_q is not None
         self.ready_q = int(not request_seen
+                           and not restart
                            and not self.replay_active(cycle + 1)
                            and self.N < GROUPS
                            and self.W[upcoming] == self.L[upcoming])
@@ -497,7 +505,7 @@ class RecoveryUnit:
     # B0 end-point rule
     def can_lower(self, request, cycle):
         replay = self.replay
-        if replay is None or not self.replay_active(cycle):
+        if replay is None or not self.replay_active(cycle) or request[1] == FLUSH_SLOT:
             return False
         j = cycle - replay.start
         if j >= replay.batches - 1:

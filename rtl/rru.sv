@@ -121,8 +121,6 @@ module rru #(
     .rc_slot          (rc_slot),
     .rn_alloc_valid   (rn_alloc_valid),
     .rn_alloc_group   (rn_alloc_group),
-    .alloc_slot_valid ({rn_alloc_rec[137], rn_alloc_rec[114], rn_alloc_rec[91],
-                        rn_alloc_rec[68], rn_alloc_rec[45], rn_alloc_rec[22]}),
     .rn_ready         (rn_ready),
     .alloc_fire       (alloc_fire),
     .ret_last         (ret_last),

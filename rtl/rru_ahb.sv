@@ -28,6 +28,7 @@ module rru_ahb #(
   localparam logic [31:0] ID = {24'h525255, 4'(REPLAY_GROUPS), 4'h0};
 
   typedef enum logic [2:0] {
+    START,
     IDLE,
     ERROR,
     DATA,
@@ -52,11 +53,38 @@ module rru_ahb #(
   logic        address_clk;
   logic        wdata_clk;
   logic        rdata_clk;
+  state_t      answer_state;
+  logic        answer_hreadyout;
+  logic        answer_hresp;
+  logic        answer_address;
+  logic        answer_id;
 
   // decode the address phase
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign word_size     = ahb_hsize == 3'd2;
   assign id_access     = ahb_haddr[11:2] == 10'd0;
+
+  // answer an address phase
+  always_comb begin
+    answer_state     = IDLE;
+    answer_hreadyout = 1'b1;
+    answer_hresp     = 1'b0;
+    answer_address   = 1'b0;
+    answer_id        = 1'b0;
+    if (address_phase) begin
+      if (!word_size || (!id_access && core_in_reset)) begin
+        answer_state     = ERROR;
+        answer_hreadyout = 1'b0;
+        answer_hresp     = 1'b1;
+      end else if (id_access) begin
+        answer_id = 1'b1;
+      end else begin
+        answer_state     = DATA;
+        answer_hreadyout = 1'b0;
+        answer_address   = 1'b1;
+      end
+    end
+  end
 
   // choose the next state and response
   always_comb begin
@@ -71,26 +99,41 @@ module rru_ahb #(
 
     case (state)
       IDLE: begin
-        hreadyout_next = 1'b1;
-        if (address_phase) begin
-          if (!word_size || (!id_access && core_in_reset)) begin
-            state_next     = ERROR;
-            hreadyout_next = 1'b0;
-            hresp_next     = 1'b1;
-          end else if (id_access) begin
-            load_id = 1'b1;
-          end else begin
-            state_next     = DATA;
-            hreadyout_next = 1'b0;
-            take_address   = 1'b1;
-          end
+        state_next     = answer_state;
+        hreadyout_next = answer_hreadyout;
+        hresp_next     = answer_hresp;
+        take_address   = answer_address;
+        load_id        = answer_id;
+      end
+
+      // A transfer addressed while the slave was in reset still waits for its data phase, so the
+      // first cycle out of reset ends it with ERROR. With ahb_hready high no such transfer waits.
+      START: begin
+        if (ahb_hready) begin
+          state_next     = answer_state;
+          hreadyout_next = answer_hreadyout;
+          hresp_next     = answer_hresp;
+          take_address   = answer_address;
+          load_id        = answer_id;
+        end else begin
+          state_next = ERROR;
+          hresp_next = 1'b1;
         end
       end
 
+      // An address phase in the first error cycle belongs to a transfer after another slave's.
       ERROR: begin
-        state_next     = IDLE;
-        hreadyout_next = 1'b1;
-        hresp_next     = 1'b1;
+        if (address_phase) begin
+          state_next     = answer_state;
+          hreadyout_next = answer_hreadyout;
+          hresp_next     = answer_hresp;
+          take_address   = answer_address;
+          load_id        = answer_id;
+        end else begin
+          state_next     = IDLE;
+          hreadyout_next = 1'b1;
+          hresp_next     = 1'b1;
+        end
       end
 
       // A new request waits for the acknowledge of the previous one to read
@@ -133,7 +176,7 @@ module rru_ahb #(
   // register state and response
   always_ff @(posedge clk) begin
     if (rst) begin
-      state         <= IDLE;
+      state         <= START;
       hreadyout_reg <= 1'b0;
       ahb_hresp     <= 1'b0;
       bridge_req    <= 1'b0;

@@ -13,7 +13,6 @@ module rru_replay_ctrl #(
 
   input  logic                       rn_alloc_valid,
   input  logic [6:0]                 rn_alloc_group,
-  input  logic [5:0]                 alloc_slot_valid,
   output logic                       rn_ready,
   output logic                       alloc_fire,
 
@@ -187,42 +186,54 @@ module rru_replay_ctrl #(
   // decode the request
   logic [GROUPS-1:0] request_select;
   logic [127:0]      request_fits;
+  logic [127:0]      request_live;
   logic [P-1:0]      request_bank;
   logic [4:0]        request_word;
   logic [2:0]        request_limit;
+  logic              request_flush;
 
   always_comb begin
     request_bank = '0;
     request_word = '0;
     request_fits = '0;
+    request_live = '0;
     for (int g = 0; g < GROUPS; g++) begin
       request_select[g] = request_group_q == 7'(g);
       request_fits[g] = group_live_q[g] & (request_slot_q < live_count_q[g]);
+      request_live[g] = group_live_q[g];
       request_bank[g % P] = request_bank[g % P] | request_select[g];
       request_word = request_word | (5'(g / P) & {5{request_select[g]}});
     end
   end
 
+  // Slot 7 asks for a flush from the oldest group that is live after this cycle's retire, and
+  // its limit wraps to 0.
   assign request_limit = request_slot_q + 3'd1;
-
-  // check the request
-  logic request_check;
-  logic accept;
-  logic reject;
-
-  assign request_check = request_valid_q & ~rst;
-  assign accept = request_check & request_fits[request_group_q];
-  assign reject = request_check & ~request_fits[request_group_q];
-
-  // choose restart or lower
-  assign restart = accept;
+  assign request_flush = request_slot_q == 3'd7;
 
   // check the retire
   logic retire_ok;
   logic retire_error;
+  logic [6:0] retire_next;
 
   assign retire_ok = ret_last & ~rst & (count_q != 7'd0) & (ret_group == head_q);
   assign retire_error = ret_last & ~rst & ~retire_ok;
+  assign retire_next = (head_q == 7'd95) ? 7'd0 : head_q + 7'd1;
+
+  // check the request
+  logic request_check;
+  logic flush_fits;
+  logic accept;
+  logic reject;
+
+  assign flush_fits = request_flush & request_live[request_group_q]
+                    & (request_group_q == (retire_ok ? retire_next : head_q));
+  assign request_check = request_valid_q & ~rst;
+  assign accept = request_check & (request_fits[request_group_q] | flush_fits);
+  assign reject = request_check & ~accept;
+
+  // choose restart or lower
+  assign restart = accept;
 
   // accept the allocation
   logic [2:0] alloc_count;
@@ -232,14 +243,8 @@ module rru_replay_ctrl #(
   assign alloc_fire = rn_alloc_valid & rn_ready;
   assign alloc_error = alloc_fire & (rn_alloc_group != next_group_q);
 
-  always_comb begin
-    alloc_count = 3'd0;
-    for (int s = 0; s < 6; s++) begin
-      if (alloc_slot_valid[s]) begin
-        alloc_count = 3'(s + 1);
-      end
-    end
-  end
+  // Every slot counts, so a request can name an op without a destination.
+  assign alloc_count = 3'd6;
 
   // find the live groups younger than the request
   logic [GROUPS-1:0] younger;
@@ -319,7 +324,8 @@ module rru_replay_ctrl #(
   logic [6*P-1:0]    cycle_mask;
   logic [1:0]        cycle_rotate_index;
 
-  assign replay_select = restart | addressing_q;
+  // A flush reads no batch.
+  assign replay_select = restart ? ~request_flush : addressing_q;
   assign cycle_rotate = restart ? head_bank_q : replay_rotate_q;
   assign request_left = word_gap(request_word, bank_word(head_word_q, request_bank));
   assign request_first_last = request_word == bank_word(head_word_q, request_bank);
@@ -419,8 +425,8 @@ module rru_replay_ctrl #(
     end else begin
       addressing_q   <= replay_select & ~cycle_last;
       batch_valid_q  <= replay_select;
-      replay_write_q <= batch_valid_q;
-      walk_enable_q  <= (walk_enable_q & ~restart) | (replay_select & cycle_last);
+      replay_write_q <= batch_valid_q & ~restart;
+      walk_enable_q  <= (walk_enable_q & ~restart) | (replay_select & cycle_last) | (restart & request_flush);
     end
   end
 
@@ -504,7 +510,7 @@ module rru_replay_ctrl #(
     if (rst) begin
       count_q <= '0;
     end else if (accept) begin
-      count_q <= request_offset + {6'd0, ~retire_ok};
+      count_q <= request_flush ? 7'd0 : request_offset + {6'd0, ~retire_ok};
     end else if (alloc_fire) begin
       count_q <= count_allocated;
     end else begin
@@ -518,7 +524,7 @@ module rru_replay_ctrl #(
       head_bank_q <= P'(1);
       head_word_q <= '0;
     end else if (retire_ok) begin
-      head_q      <= (head_q == 7'd95) ? 7'd0 : head_q + 7'd1;
+      head_q      <= retire_next;
       head_bank_q <= bank_rotate(head_bank_q);
       for (int b = 0; b < P; b++) begin
         if (head_bank_q[b]) begin
@@ -533,6 +539,10 @@ module rru_replay_ctrl #(
       next_group_q <= '0;
       next_bank_q  <= P'(1);
       next_word_q  <= '0;
+    end else if (accept & request_flush) begin
+      next_group_q <= request_group_q;
+      next_bank_q  <= request_bank;
+      next_word_q  <= request_word;
     end else if (accept) begin
       next_group_q <= (request_group_q == 7'd95) ? 7'd0 : request_group_q + 7'd1;
       next_bank_q  <= bank_rotate(request_bank);
@@ -579,7 +589,8 @@ module rru_replay_ctrl #(
           live_count_q[g]   <= '0;
           walk_pending_q[g] <= walk_bound_q[g] != 3'd0;
         end
-        group_live_q[g] <= group_live_q[g] & ~younger[g] & ~retire_select[g];
+        group_live_q[g] <= group_live_q[g] & ~younger[g] & ~retire_select[g]
+                         & ~(request_flush & request_select[g]);
       end else if (alloc_fire & next_select[g]) begin
         live_count_q[g]   <= alloc_count;
         walk_bound_q[g]   <= alloc_count;

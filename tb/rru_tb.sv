@@ -19,6 +19,7 @@ module rru_tb;
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_FABRIC_RESET = 4'd2;
   localparam logic [3:0] OP_CUT_READ = 4'd3;
+  localparam logic [3:0] OP_RESET_WRITE = 4'd4;
 
   logic         core_clk;
   logic         core_rst_n;
@@ -50,6 +51,7 @@ module rru_tb;
   logic [2:0]   ahb_hsize;
   logic [31:0]  ahb_hwdata;
   logic         ahb_hready;
+  logic         other_slave_ready = 1'b0;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
@@ -98,7 +100,8 @@ module rru_tb;
   );
 
   // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // another slave ends its transfer while other_slave_ready is high
+  assign ahb_hready = other_slave_ready | ahb_hreadyout;
 
   logic [STIM_BITS-1:0]   stimulus [0:MAX_VECTORS];
   logic [EXPECT_BITS-1:0] expected [0:MAX_VECTORS];
@@ -358,7 +361,6 @@ module rru_tb;
                           output logic response, output int wait_states,
                           output bit error_first, output bit timed_out);
     int guard;
-    logic last_response;
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -378,8 +380,16 @@ module rru_tb;
       end
     end
     @(negedge fabric_clk);
+    data_phase(write, data, read_data, response, wait_states, error_first, timed_out);
+  endtask
 
-    // data phase
+  // data phase of a transfer, from the falling edge after its address phase
+  task automatic data_phase(input bit write, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic response,
+                            output int wait_states, output bit error_first,
+                            output bit timed_out);
+    logic last_response;
+    timed_out = 1'b0;
     bus_idle();
     ahb_hwdata = write ? data : $urandom;
     wait_states = 0;
@@ -480,6 +490,27 @@ module rru_tb;
         end
         OP_FABRIC_RESET: begin
           fabric_reset(int'(entry[155:152]), index);
+        end
+        OP_RESET_WRITE: begin
+          fabric_reset(int'(entry[155:152]), index);
+          repeat (int'(entry[159:156])) @(negedge fabric_clk);
+          ahb_hsel = 1'b1;
+          ahb_htrans = 2'b10;
+          ahb_haddr = address;
+          ahb_hwrite = 1'b1;
+          ahb_hsize = 3'd2;
+          other_slave_ready = 1'b1;
+          @(negedge fabric_clk);
+          other_slave_ready = 1'b0;
+          data_phase(1'b1, data, read_data, response, wait_states, error_first, timed_out);
+          if (timed_out) begin
+            fail($sformatf("AHB access %0d: write after reset timed out", index));
+          end else if (response !== expect_error) begin
+            fail($sformatf("AHB access %0d: write %0d cycles after reset: response %0b expected %0b",
+                           index, int'(entry[159:156]), response, expect_error));
+          end else if (response && !error_first) begin
+            fail($sformatf("AHB access %0d: ERROR without its first cycle", index));
+          end
         end
         OP_CUT_READ: begin
           ahb_hsel = 1'b1;
