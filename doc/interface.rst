@@ -439,7 +439,15 @@ and the slave records nothing of it. In the first cycle out of reset the slave
 therefore ends any data phase that waits on it with an ERROR response, and a
 write that ended so has no effect. When ``ahb_hready`` is high in that cycle, no
 data phase waits on the slave, and a transfer addressed in that cycle or later
+completes normally. When it is low, the slave gives the ERROR response in the next
+two cycles, even if the data phase that waits belongs to another slave. A transfer
+addressed in the first of these cycles, when that other slave's transfer ends,
 completes normally.
+
+Outside its own data phases the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` low, so that it never holds a bus that combines the ready outputs of
+its slaves. This holds in every cycle except those in reset, the first cycle out of
+reset and the ERROR response after it.
 
 .. list-table::
    :header-rows: 1

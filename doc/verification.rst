@@ -10,7 +10,10 @@ share bit of 1, retire in order), and writes each case to ``tests/cases`` as
 stimulus, expected outputs, a mask of undefined outputs and a list of AHB
 transfers. The testbench ``tb/rru_tb.sv`` drives the vectors, compares every
 output in every cycle, runs the AHB transfers from its own fabric-side process,
-and ends with BENCH PASS or BENCH FAIL.
+and ends with BENCH PASS or BENCH FAIL. Its bus has one other slave, and the
+slave of the current data phase drives ``ahb_hready``. In every cycle outside the
+slave's own data phases the bench checks that ``ahb_hreadyout`` is high and
+``ahb_hresp`` low, except in reset and in the cycles that answer it.
 
 You regenerate the cases with ``python3 model/gen_cases.py`` from the project
 root. The generator fails when a case misses a goal it was written for, and
@@ -30,7 +33,10 @@ Runs
        length and the latency excess, and gives the activity for power
    * - ``recovery``
      - Requests at slots 0 and 5, k = 1, second requests during replay and
-       during the walk, the scenarios of R1, R6 and R7
+       during the walk, the scenarios of R1, R6 and R7. A window of twelve
+       groups, each cut at an even slot, slides once around the log, so that
+       every group is replayed with an odd L in the head batch and in a later
+       batch, where its top kept slot is the last write of its register
    * - ``collisions``
      - Allocation against the walk on one bank, requests in consecutive cycles,
        retire in the request's and the copy's cycles, allocation in the
@@ -42,7 +48,9 @@ Runs
        first cycle out of reset
    * - ``reset_fabric``
      - Fabric reset pulses during AHB traffic, and a transfer in the first fabric
-       cycle after the reset
+       cycle after the reset. Transfers on either side of another slave's
+       transfer, which inserts up to 15 wait states, or spans a fabric reset and
+       ends 0 to 6 cycles after the pin rises
    * - ``registers``
      - Every register read and written, ERROR for sizes other than a word and for
        core registers while the core is in reset
@@ -56,9 +64,9 @@ Runs
      - Even and odd walk bounds in every group, and a retire meeting a move or a
        walk of one shared tag in all slot pairs
 
-The eleven runs take about 6 s of simulation together. In commit 924f8d3 the
-sign-off command measured 99.08% of lines and 99.09% of branches, and its mutant
-draw caught 27 of 30 over all modules and 19 of 20 in control logic.
+The eleven runs take about 7 s of simulation together. On the RTL of commit
+01e1a9a the sign-off command measured 99.12% of lines and 99.12% of branches, and
+its mutant draw caught 28 of 30 over all modules and 19 of 20 in control logic.
 
 Netlist and layout tests
 ------------------------
@@ -100,8 +108,8 @@ The B0 revision is checked by the same bench on a patched copy of the RTL
 (``make b0-function``). Six cases from the model with the B0 rule replace their
 A0 versions where the outcome differs, and ``b0_end_point`` drives requests that
 lower the end point twice in one replay, at the last batch and across the
-bank's word wrap. On the B0 RTL the sign-off command measured 99.08% of lines
-and 99.10% of branches, with mutants at 26 of 30 and 19 of 20.
+bank's word wrap. On the B0 RTL the sign-off command measured 99.12% of lines
+and 99.13% of branches, with mutants at 28 of 30 and 19 of 20.
 
 Known weaknesses
 ----------------
@@ -123,18 +131,12 @@ proof was not attempted.
      - The walk starts at the request group two cycles before ``rn_ready`` can
        rise and then stays ahead of allocation, so the next group is never
        pending while rename waits for it
-   * - One allocation hit of one tag lost in the share flag
-     - The flag changes only when that tag already has two references and is
-       moved again in that slot in the cycle of a lookup of it. Random traffic
-       reaches few such cycles for a given tag and slot
    * - Bit 9 of the RECOVERIES counter (control draw)
      - Needs 512 accepted requests in one run, longer than the runs
 
-On the B0 RTL one more mutant of the reference counts (``rru_refcount.sv`` line
-314) survives, because the A0 ``shared_tags`` case caught it with two
-mismatches and its B0 copy takes another course after its first lowering. That
-leaves B0 exactly at the bar of 26 of 30. A directed share-bit case would catch
-it in both revisions and has not been written.
+The B0 RTL leaves the same three survivors. The two mutants in the draw that
+reach the share flag through the staged increments (``rru_refcount.sv`` line
+314) are caught in both revisions by ``shared_tags`` and its B0 copy.
 
 The pairs of update lanes that can carry one tag in one cycle are covered for
 94 of 153. The rest are allocation-and-walk pairs, which need a move of a tag in

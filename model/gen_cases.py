@@ -22,6 +22,8 @@ OP_WRITE = 1
 OP_FABRIC_RESET = 2
 OP_CUT_READ = 3
 OP_RESET_WRITE = 4
+OP_OTHER_READ = 5
+OP_OTHER_WRITE = 6
 
 RESP_OKAY = 0
 RESP_ERROR = 1
@@ -1108,6 +1110,69 @@ def scenario_share_limit(builder):
     builder.stats["share_directed"] += 1
 
 
+# Groups older than the end point with an odd L whose top kept slot decides a
+# register, as (group, batch) pairs
+def odd_live_deciders(builder, group, slot):
+    model = builder.model
+    end = model.offset(group)
+    writes = []
+    for position in range(end + 1):
+        older = (model.O + position) % GROUPS
+        kept = model.L[older] if position < end else slot + 1
+        for index in range(kept):
+            valid, dst, _, _, _ = record_fields(model.log[older][index])
+            if valid:
+                writes.append((older, position, index, dst))
+    deciders = []
+    for number, (older, position, index, dst) in enumerate(writes):
+        if position == end or model.L[older] % 2 == 0 or index != model.L[older] - 1:
+            continue
+        if all(later[3] != dst for later in writes[number + 1:]):
+            deciders.append((older, position // builder.P))
+    return deciders
+
+
+# A window of groups, each cut at an even slot so that L is odd, slides once around
+# the log. Each step retires the oldest group, allocates one that writes a register
+# no other group in the window writes, and asks for it, so the top kept slot of
+# every older group is the last write of its register in the replay, and every
+# group passes through the head batch and the later batches.
+def scenario_odd_live_count(builder, depth=12):
+    builder.drain()
+    builder.settle()
+    head = set()
+    later = set()
+    for step in range(2 * GROUPS):
+        if len(head) == GROUPS and len(later) == GROUPS:
+            break
+
+        # retire the oldest group
+        if len(builder.rob) == depth:
+            builder.tick(request=False, retire=True, alloc=False)
+
+        # cut a new group at an even slot
+        held = set()
+        for entry in builder.rob:
+            for record in entry.records[:entry.live]:
+                valid, dst, _, _, _ = record_fields(record)
+                if valid:
+                    held.add(dst)
+        registers = [r for r in range(REGISTERS) if r not in held]
+        slot = 2 * (step % 3)
+        builder.allocate([[Op(registers[step % len(registers)])] * (slot + 1)], retire=False)
+        entry = builder.rob[-1]
+        for older, batch in odd_live_deciders(builder, entry.group, slot):
+            (later if batch else head).add(older)
+            builder.stats["odd_live_batch" if batch else "odd_live_head"] += 1
+        builder.request(entry.group, slot, retire=False, alloc=False)
+        builder.wait_ready(retire=False)
+    if len(head) < GROUPS or len(later) < GROUPS:
+        raise RuntimeError(f"{builder.name}: an odd L of {GROUPS - len(head)} groups never "
+                           f"reached the head batch and of {GROUPS - len(later)} no later batch")
+    builder.run(2, request=False, retire=False, alloc=False)
+    builder.settle()
+
+
 def case_workload(builder):
     builder.power_on()
     builder.set_policy(alloc=0.95, retire=0.75, depth=(14, 34), request=0.014,
@@ -1145,6 +1210,7 @@ def case_recovery(builder):
     scenario_flush(builder)
     builder.set_policy(ops=(3, 6), request=0.03, reject=0.3)
     builder.run(600)
+    scenario_odd_live_count(builder)
     builder.ahb_block([("read", name) for name in CORE_REGISTERS])
 
 
@@ -1260,8 +1326,7 @@ def case_reset_fabric(builder):
             entry["param_a"] = delay
             builder.run(90)
 
-    # writes addressed behind another slave's transfer, in the two cycles in reset and in the
-    # first cycle out of it
+    # writes addressed on the idle bus in the two cycles in reset and in the first cycle out of it
     scratch = REGISTER_ADDRESSES["SCRATCH"]
     builder.ahb_block([("write", "SCRATCH", 0x2468ACE0)])
     for position, value in ((0, 0x11111111), (1, 0x22222222), (2, 0x33333333)):
@@ -1278,7 +1343,32 @@ def case_reset_fabric(builder):
     builder.run(100)
     builder.ahb_raw(OP_FABRIC_RESET, param_a=12)
     builder.run(100)
+    behind_other_slave(builder)
     builder.ahb_block([("read", name) for name in CORE_REGISTERS])
+
+
+# Transfers on either side of another slave's, which waits, or which spans a fabric reset
+# and ends its wait a given number of cycles after the pin rises. A transfer that the
+# other slave's end lets through in the cycle after the pin rises or before is addressed
+# in reset and ends with ERROR.
+def behind_other_slave(builder):
+    scratch = REGISTER_ADDRESSES["SCRATCH"]
+    model = builder.model
+    steps = [(OP_OTHER_WRITE, 0, 0), (OP_OTHER_READ, 0, 1), (OP_OTHER_WRITE, 0, 2),
+             (OP_OTHER_READ, 0, 7), (OP_OTHER_WRITE, 0, 15)]
+    steps += [(OP_OTHER_WRITE, 4, cycles) for cycles in range(7)]
+    steps += [(OP_OTHER_READ, 3, cycles) for cycles in (1, 3)]
+    steps += [(OP_OTHER_READ, 0, 3)]
+    for number, (op, pulse, cycles) in enumerate(steps):
+        in_reset = pulse > 0 and cycles < 2
+        value = 0x0F1E2D3C ^ (number * 0x01010101)
+        builder.ahb_raw(op, scratch, data=value, param_a=pulse, param_b=cycles,
+                        resp=RESP_ERROR if in_reset else RESP_OKAY, expect=model.scratch,
+                        mask=0xFFFFFFFF)
+        if op == OP_OTHER_WRITE and not in_reset:
+            model.write_register(scratch, value)
+        builder.stats["behind_other_error" if in_reset else "behind_other"] += 1
+        builder.run(60)
 
 
 def case_registers(builder):
@@ -1515,13 +1605,15 @@ REQUIRED = {
     "workload": ["full_log", "wrap", "latency_marks", "accepted", "rejected"],
     "recovery": ["slot0", "slot5", "k1", "directed_move", "walk_restart", "second_in_replay",
                  "second_in_walk", "dead_directed", "wrapped_end", "no_destination",
-                 "flush_directed", "flush", "flush_with_retire"],
+                 "flush_directed", "flush", "flush_with_retire", "odd_live_head",
+                 "odd_live_batch"],
     "collisions": ["consecutive_accepted", "alloc_in_request", "retire_in_request",
                    "retire_in_copy",
                    "walk_bank_wait"],
     "full_log": ["full_log", "wrap", "share_directed", "share_zero", "freed_over_six"],
     "reset_core": ["first_ready_alloc", "reset_in_replay", "reset_in_walk",
                    "reset_in_handout"],
+    "reset_fabric": ["behind_other", "behind_other_error"],
     "random_moves": ["share_zero", "share_refused"],
     "shared_tags": ["inner_moves", "eliminated", "share_refused", "accepted"],
     "walk_bounds": ["walk_bound_sweep", "inner_moves", "retire_meets_move",

@@ -20,6 +20,8 @@ module rru_tb;
   localparam logic [3:0] OP_FABRIC_RESET = 4'd2;
   localparam logic [3:0] OP_CUT_READ = 4'd3;
   localparam logic [3:0] OP_RESET_WRITE = 4'd4;
+  localparam logic [3:0] OP_OTHER_READ = 4'd5;
+  localparam logic [3:0] OP_OTHER_WRITE = 4'd6;
 
   logic         core_clk;
   logic         core_rst_n;
@@ -51,7 +53,10 @@ module rru_tb;
   logic [2:0]   ahb_hsize;
   logic [31:0]  ahb_hwdata;
   logic         ahb_hready;
+  logic         other_hsel = 1'b0;
   logic         other_slave_ready = 1'b0;
+  logic         own_data = 1'b0;
+  logic         other_data = 1'b0;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
@@ -99,9 +104,16 @@ module rru_tb;
     .scan_out       (scan_out)
   );
 
-  // single slave on the bus
-  // another slave ends its transfer while other_slave_ready is high
-  assign ahb_hready = other_slave_ready | ahb_hreadyout;
+  // bus with one other slave
+  // The slave of the data phase drives ahb_hready, and an idle bus is ready.
+  assign ahb_hready = own_data ? ahb_hreadyout : (other_data ? other_slave_ready : 1'b1);
+
+  always @(posedge fabric_clk) begin
+    if (ahb_hready) begin
+      own_data <= ahb_hsel & ahb_htrans[1];
+      other_data <= other_hsel & ahb_htrans[1];
+    end
+  end
 
   logic [STIM_BITS-1:0]   stimulus [0:MAX_VECTORS];
   logic [EXPECT_BITS-1:0] expected [0:MAX_VECTORS];
@@ -127,6 +139,28 @@ module rru_tb;
   int    latency_excess;
   int    latency_count;
   int    full_replay;
+
+  // slave outputs outside its own data phases
+  // A copy of the reset synchronizer gives the cycles in reset. With ahb_hready low in the
+  // first cycle out, the slave answers ERROR in the two cycles after it, whoever waits.
+  logic [1:0] fabric_sync = 2'b00;
+  logic       was_in_reset = 1'b1;
+  int         reset_error = 0;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_sync[1] && !was_in_reset && reset_error == 0 && !own_data &&
+        (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("AHB access %0d: ahb_hreadyout %b and ahb_hresp %b outside a data phase %s",
+                     accesses_done, ahb_hreadyout, ahb_hresp, "of the slave"));
+    end
+    if (was_in_reset && fabric_sync[1]) begin
+      reset_error <= ahb_hready ? 0 : 2;
+    end else if (reset_error > 0) begin
+      reset_error <= reset_error - 1;
+    end
+    was_in_reset <= !fabric_sync[1];
+    fabric_sync <= {fabric_sync[0], fabric_rst_n};
+  end
 
   // clocks
   initial begin
@@ -348,6 +382,7 @@ module rru_tb;
   // bus idle with junk on the unused fields
   task automatic bus_idle();
     ahb_hsel = 1'b0;
+    other_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_haddr = 12'($urandom);
     ahb_hwrite = 1'($urandom);
@@ -370,7 +405,7 @@ module rru_tb;
 
     // address phase
     guard = 0;
-    while (ahb_hreadyout !== 1'b1) begin
+    while (ahb_hready !== 1'b1 || ahb_hreadyout !== 1'b1) begin
       @(negedge fabric_clk);
       guard++;
       if (guard > ACCESS_LIMIT) begin
@@ -420,6 +455,92 @@ module rru_tb;
       fail($sformatf("AHB access %0d: ahb_hreadyout high in fabric reset", index));
     end
     fabric_rst_n = 1'b1;
+  endtask
+
+  // A read of the slave, the other slave's transfer addressed in its data phase, and a second
+  // transfer of the slave addressed while the other one waits. The other slave inserts
+  // 'cycles' wait states, or with 'pulse' > 0 the slave is reset in the other's data
+  // phase and the other ends its wait 'cycles' after the reset pin rises.
+  task automatic behind_other(input int index, input bit write, input logic [11:0] address,
+                              input logic [31:0] data, input logic [31:0] expect_data,
+                              input logic [31:0] expect_mask, input logic expect_error,
+                              input int pulse, input int cycles);
+    logic [31:0] read_data;
+    logic        response;
+    int          wait_states;
+    bit          error_first;
+    bit          timed_out;
+    int          guard;
+
+    // read before
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    guard = 0;
+    while (ahb_hready !== 1'b1 || ahb_hreadyout !== 1'b1) begin
+      @(negedge fabric_clk);
+      if (++guard > ACCESS_LIMIT) begin
+        fail($sformatf("AHB access %0d: the read before the other slave timed out", index));
+        bus_idle();
+        return;
+      end
+    end
+    @(negedge fabric_clk);
+
+    // the other slave's address phase in the read's data phase
+    ahb_hsel = 1'b0;
+    other_hsel = 1'b1;
+    ahb_haddr = 12'($urandom);
+    ahb_hwrite = 1'($urandom);
+    other_slave_ready = pulse == 0 && cycles == 0;
+    guard = 0;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge fabric_clk);
+      if (++guard > ACCESS_LIMIT) begin
+        fail($sformatf("AHB access %0d: the read before the other slave timed out", index));
+        bus_idle();
+        return;
+      end
+    end
+    if (ahb_hresp !== 1'b0) begin
+      fail($sformatf("AHB access %0d: ERROR for the read before the other slave", index));
+    end else if (((ahb_hrdata ^ expect_data) & expect_mask) != '0) begin
+      fail($sformatf("AHB access %0d read %03h before the other slave: got %08h expected %08h",
+                     index, address, ahb_hrdata, expect_data));
+    end
+    @(negedge fabric_clk);
+
+    // the slave's next transfer, held while the other slave waits
+    other_hsel = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    if (pulse == 0) begin
+      repeat (cycles) @(negedge fabric_clk);
+    end else begin
+      fabric_rst_n = 1'b0;
+      repeat (pulse) @(negedge fabric_clk);
+      fabric_rst_n = 1'b1;
+      repeat (cycles) @(negedge fabric_clk);
+    end
+    other_slave_ready = 1'b1;
+    @(negedge fabric_clk);
+    other_slave_ready = 1'b0;
+
+    data_phase(write, data, read_data, response, wait_states, error_first, timed_out);
+    if (timed_out) begin
+      fail($sformatf("AHB access %0d: the transfer after the other slave timed out", index));
+    end else if (response !== expect_error) begin
+      fail($sformatf("AHB access %0d %s %03h after the other slave: response %0b expected %0b",
+                     index, write ? "write" : "read", address, response, expect_error));
+    end else if (response && !error_first) begin
+      fail($sformatf("AHB access %0d: ERROR without its first cycle", index));
+    end else if (!response && !write && ((read_data ^ expect_data) & expect_mask) != '0) begin
+      fail($sformatf("AHB access %0d read %03h after the other slave: got %08h expected %08h",
+                     index, address, read_data, expect_data));
+    end
   endtask
 
   // fabric side
@@ -499,9 +620,7 @@ module rru_tb;
           ahb_haddr = address;
           ahb_hwrite = 1'b1;
           ahb_hsize = 3'd2;
-          other_slave_ready = 1'b1;
           @(negedge fabric_clk);
-          other_slave_ready = 1'b0;
           data_phase(1'b1, data, read_data, response, wait_states, error_first, timed_out);
           if (timed_out) begin
             fail($sformatf("AHB access %0d: write after reset timed out", index));
@@ -520,6 +639,10 @@ module rru_tb;
           ahb_hsize = 3'd2;
           repeat (int'(entry[155:152])) @(negedge fabric_clk);
           fabric_reset(int'(entry[159:156]), index);
+        end
+        OP_OTHER_READ, OP_OTHER_WRITE: begin
+          behind_other(index, op == OP_OTHER_WRITE, address, data, expect_data, expect_mask,
+                       expect_error, int'(entry[155:152]), int'(entry[159:156]));
         end
         default: begin
           fail($sformatf("AHB access %0d has unknown kind %0d", index, op));
