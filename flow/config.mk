@@ -51,9 +51,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-# Cells spread to about the utilization, since detailed routing ran out of M2
-# pin access where the placer packed them to 62%.
-export PLACE_DENSITY = 0.56
+export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Routing layers

@@ -31,13 +31,31 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set before [$net getName] [net_shape $net]
 }
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair setup, then hold, on the extracted parasitics
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize only new and resized cells
+# Cells that kept their master are locked, so their routed nets stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved
