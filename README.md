@@ -26,10 +26,10 @@ been run.
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
-| Full log replay | at most 32 cycles | 32 | bench `workload`, commit 924f8d3 |
+| Full log replay | at most 32 cycles | 32 | bench `workload`, commit 5e6601a |
 | Recovery latency over ceil(k/3)+3 | at most 0 | 0 | bench, every recovery of every run |
-| Bench, mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, commit 924f8d3 |
-| Coverage | 90% of lines and branches | 99.08% and 99.09% | `signoff --only coverage`, commit 924f8d3 |
+| Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 5e6601a |
+| Coverage | 90% of lines and branches | 99.12% and 99.12% | `signoff --only coverage`, commit 5e6601a |
 | Cells | about 50,000 | 108,343 at synthesis (98,538 logic cells) | run 05, RTL of commit 924f8d3 |
 | Utilization | 48% at floorplan | 49.3% after placement, 50.8% after global routing | run 05 (RTL 924f8d3, flow 7ec43ac), `scripts/measure_cells.py` |
 | core_clk setup at SS | met after extraction | -34.8 ps at global routing (estimate) | run 05 (RTL 924f8d3, flow 7ec43ac) |
