@@ -107,3 +107,128 @@ Its hold repair then stopped with EST-0104 (inconsistent parasitics state), sinc
 the buffers had been made with odb commands inside the window. The routed run
 goes on from the first pass's database. The better home for the SRAM buffers is
 the clock-tree hook, ahead of its repair, and that has not been tried.
+
+Checks on the global-route database
+-----------------------------------
+
+The sign-off command's logic and placement checks were run on the database
+after the hold pass, through a configuration that points at it and names no
+GDS (``--only equiv,rtl,gatesim,structure,crossings,placement,macros``). No net
+carried a port's name, so none was renamed. All seven checks passed::
+
+    PASS  placement    4 of 4 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 80 s
+    PASS  crossings    10 of 10 items passed, 160 s
+    PASS  equiv        6 of 6 items passed, 169 s
+    PASS  macros       7 of 7 items passed, 286 s
+    PASS  gatesim      22 of 22 items passed, 542 s
+    PASS  rtl          6 of 6 items passed, 1069 s
+
+The scan flush (``tests/scan/run.sh --odb``) shifted a pattern through all eight
+chains of the same database in 193 s, with no mismatch and no unknown bit.
+The chains hold 575 to 577 flops on ``core_clk`` and 90 on ``fabric_clk``.
+
+Clock trees
+-----------
+
+Measured on the database after the hold pass with placement parasitics
+(``scripts/measure_clocks.py``, rising arrival at the clock pins, derates off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``core_clk``, 4,030 flops
+     - 357.0 / 382.2 / 420.8 (skew 63.7)
+     - 222.9 / 244.2 / 279.6 (skew 56.7)
+   * - ``core_clk``, 9 SRAMs
+     - 386.1 / 395.0 / 401.5
+     - 253.9 / 262.3 / 268.4
+   * - ``core_clk``, 20 clock gates
+     - 207.2 / 268.4 / 300.4
+     - 138.9 / 175.9 / 193.7
+   * - ``fabric_clk``, 90 flops
+     - 157.0 / 173.6 / 179.4 (skew 22.4)
+     - 91.8 / 100.8 / 104.4 (skew 12.6)
+
+The cells are 99.9% LVT by area (the 23 clock gates are RVT, and no cell is SLVT),
+and cells, taps and macros fill 51.45% of the core (``scripts/measure_cells.py``).
+
+Detailed routing
+----------------
+
+The first pass took 48 minutes at 8 threads (29.9 GB peak). It left 41,918
+markers, against 58,842 in run 05, and M2 still holds most of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - M1
+     - M2
+     - M3
+     - M4
+     - M5 to M7
+     - Vias
+   * - End-of-line keep-out
+     - 0
+     - 14,433
+     - 1,628
+     - 1,821
+     - 155
+     - 0
+   * - Recheck
+     - 11
+     - 4,754
+     - 3,367
+     - 1,285
+     - 522
+     - 0
+   * - Short
+     - 0
+     - 3,062
+     - 608
+     - 928
+     - 410
+     - 162
+   * - End of line
+     - 0
+     - 2,700
+     - 493
+     - 359
+     - 36
+     - 0
+   * - Metal spacing
+     - 556
+     - 974
+     - 2,104
+     - 736
+     - 107
+     - 0
+   * - Cut spacing
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 706
+
+One corner-spacing marker on M4 makes up the total. The wire came to 848,827 um, with 164,458 um on M2 and 6,636 um on M7, and
+1,367,901 vias. The second pass reported 32,501 markers at 40% after 22
+minutes. The run was stopped there, so this run has no routed database, no
+extraction and no full sign-off run.
+
+Next
+----
+
+M2's end-of-line keep-out is a pin-access problem between abutting cells. It
+is not a shortage of tracks, since global routing had no overflow. Lowering
+the density spread the cells but broke timing (run 07). The next step to try
+is padding of one site on each side of every cell in global and detailed
+placement (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``, both 0 so far), which leaves room
+between neighbours' pins, judged at the first detailed-route pass. The SRAM
+clock buffers should move into the clock-tree hook ahead of its repair, so the
+hold pass times real wires again.

@@ -4,9 +4,10 @@ Runs
 Each run below decided something, and has a record of its own. Slack is the
 worst ``core_clk`` setup slack at the slow corner at the last stage reached:
 with placement parasitics and ideal clocks from ``make timing-place`` for runs 01
-to 04, and with global-route parasitics and the built tree for run 05. Hold is
-the worst hold slack at the fast corner there. No run has reached extraction or
-a routed DRC count yet.
+to 04 and 07, and with global-route parasitics and the built tree for runs 05 and
+08. Hold is the worst hold slack at the fast corner there. No run has reached
+extraction, and the DRC column gives the detailed router's own count after its
+first pass.
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +58,13 @@ a routed DRC count yet.
      - not run
      - 11,491
    * - `05 <05-first-full-pass.rst>`_
-     - Detailed routing, first pass (58,842 markers, stopped)
+     - Detailed routing, first pass (stopped in the second)
      - 108,343
      - -34.8
      - -2.13
      - +10.0
      - 0
-     - not run
+     - 58,842
      - 11,727
    * - `06 <06-layer-adjustments.rst>`_
      - Global routing from the run-05 tree, no repair
@@ -74,3 +75,21 @@ a routed DRC count yet.
      - 0
      - not run
      - 11,727
+   * - `07 <07-placement-density.rst>`_
+     - Detailed placement at density 0.56
+     - 108,714
+     - -488.2
+     - -525.4
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - `08 <08-second-full-pass.rst>`_
+     - Detailed routing, second pass (stopped)
+     - 108,714
+     - -67.7
+     - -2.89
+     - -37.1
+     - 0
+     - 41,918
+     - 12,285, macros included

@@ -11,18 +11,18 @@ port on `fabric_clk` at 400 MHz.
 
 ![Placed rru, flops coloured by unit, macros in black](doc/placed.png)
 
-The picture is the placement of run 05 after global routing (flops of `rru_smap` blue,
+The picture is the placement of run 05 after global routing, before the RTL of commit 01e1a9a (flops of `rru_smap` blue,
 `rru_replay_merge` orange, `rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl`
 purple, registers and AHB slave pink and grey, other cells light grey).
 
 ## Targets and results
 
-The design is **not signed off**. Run 05 has taken it through the clock tree and
-global routing with timing repair. Its detailed route left 58,842 markers after
-the first pass, mostly on M2, and was stopped; run 06 found global-route
-capacities that move a fifth of the M2 wiring up. No layout has been routed to
-the end, so the checks that need one (timing, power, IR drop, DRC, LVS) have not
-been run.
+The design is **not signed off**. Run 08, on the RTL of commit 01e1a9a, has taken
+it through the clock tree, global routing with timing repair, and the first
+detailed-route pass, which left 41,918 markers (58,842 in run 05), most of them
+end-of-line keep-outs on M2. No layout has been routed to the end, so the checks
+that need one (timing after extraction, power, IR drop, DRC, LVS) have not been
+run.
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -30,15 +30,15 @@ been run.
 | Recovery latency over ceil(k/3)+3 | at most 0 | 0 | bench, every recovery of every run |
 | Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 5e6601a |
 | Coverage | 90% of lines and branches | 99.12% and 99.12% | `signoff --only coverage`, commit 5e6601a |
-| Cells | about 50,000 | 108,343 at synthesis (98,538 logic cells) | run 05, RTL of commit 924f8d3 |
-| Utilization | 48% at floorplan | 49.3% after placement, 50.8% after global routing | run 05 (RTL 924f8d3, flow 7ec43ac), `scripts/measure_cells.py` |
-| core_clk setup at SS | met after extraction | -34.8 ps at global routing (estimate) | run 05 (RTL 924f8d3, flow 7ec43ac) |
-| Hold at FF | met after extraction | +10.0 ps at global routing (estimate) | run 05 (RTL 924f8d3, flow 7ec43ac) |
-| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 62.9 / 55.5 ps, fabric_clk 11.8 / 7.7 ps | run 05 (RTL 924f8d3, flow 7ec43ac), `scripts/measure_clocks.py` |
-| SLVT share | at most 25% | 0% (LVT, with RVT clock gates) | run 05 (RTL 924f8d3, flow 7ec43ac), `scripts/measure_cells.py` |
-| Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 89; flush passes on the run-04 netlist | `tests/scan/run.sh`, run 04 (commit 3d77055) |
-| Netlist against synthesis and RTL | proved equal | equal, and the bench passes on it, on the global-route database | `signoff --only equiv,rtl,gatesim,structure`, run 05 (RTL 924f8d3, names fixed as in commit 4a7357f) |
-| Routing, DRC, LVS, power, IR drop | sign-off clean | not run: detailed routing stopped at 58,842 markers | run 05 |
+| Cells | about 50,000 | 108,714 at synthesis (98,801 logic cells) | run 08, RTL of commit 01e1a9a, `signoff --only size` |
+| Utilization | 48% at floorplan | 47.9% at floorplan, 51.5% after global routing | run 08 (RTL 01e1a9a, flow 5b206e1), `scripts/measure_cells.py` |
+| core_clk setup at SS | met after extraction | -67.7 ps at global routing (estimate) | run 08 (RTL 01e1a9a, flow 5b206e1) |
+| Hold at FF | met after extraction | -37.1 ps at global routing (estimate); the hold pass after it timed most nets without wires (run 08 record) | run 08 (RTL 01e1a9a, flow 5b206e1) |
+| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 63.7 / 56.7 ps, fabric_clk 22.4 / 12.6 ps; SRAM clocks 4 to 19 ps after the flops' mean at SS | run 08 global-route database with placement parasitics (RTL 01e1a9a, flow 5b206e1), `scripts/measure_clocks.py` |
+| SLVT share | at most 25% | 0% (LVT, with 23 RVT cells) | run 08 global-route database, `scripts/measure_cells.py` |
+| Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 90; flush passes on the run-08 global-route netlist | `tests/scan/run.sh --odb`, run 08 (RTL 01e1a9a) |
+| Netlist against synthesis and RTL | proved equal | equal, and the bench passes on it; crossings, structure, placement and macros pass too | `signoff --only equiv,rtl,gatesim,structure,crossings,placement,macros` on the run-08 global-route database |
+| Routing, DRC, LVS, power, IR drop | sign-off clean | not run: detailed routing stopped in its second pass | run 08, 41,918 markers after the first pass |
 
 Open items are listed in `signoff/pending`, with their figures.
 
