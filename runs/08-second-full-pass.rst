@@ -216,8 +216,10 @@ markers, against 58,842 in run 05, and M2 still holds most of them:
      - 706
 
 One corner-spacing marker on M4 makes up the total. The wire came to 848,827 um, with 164,458 um on M2 and 6,636 um on M7, and
-1,367,901 vias. The second pass reported 32,501 markers at 40% after 22
-minutes. The run was stopped there, so this run has no routed database, no
+1,367,901 vias. The second pass took 50 minutes (31.9 GB peak) and left 8,906
+markers: 2,979 end-of-line keep-outs on M2, 1,254 metal spacings on M3, 921
+end-of-line keep-outs on M4 and 423 metal spacings on M1 are the largest groups.
+The run was stopped in the third pass, so this run has no routed database, no
 extraction and no full sign-off run.
 
 Next
