@@ -219,8 +219,9 @@ One corner-spacing marker on M4 makes up the total. The wire came to 848,827 um,
 1,367,901 vias. The second pass took 50 minutes (31.9 GB peak) and left 8,906
 markers: 2,979 end-of-line keep-outs on M2, 1,254 metal spacings on M3, 921
 end-of-line keep-outs on M4 and 423 metal spacings on M1 are the largest groups.
-The run was stopped in the third pass, so this run has no routed database, no
-extraction and no full sign-off run.
+The third pass took 40 minutes and left 7,874, so the router is no longer
+clearing markers quickly. The run was stopped in the fourth pass, so this run has
+no routed database, no extraction and no full sign-off run.
 
 Next
 ----

@@ -85,11 +85,11 @@ first pass.
      - not run
      - not measured
    * - `08 <08-second-full-pass.rst>`_
-     - Detailed routing, third pass (stopped)
+     - Detailed routing, fourth pass (stopped)
      - 108,714
      - -67.7
      - -2.89
      - -37.1
      - 0
-     - 41,918 (8,906 after the second)
+     - 41,918 (8,906 after the second, 7,874 after the third)
      - 12,285, macros included

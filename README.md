@@ -18,8 +18,8 @@ purple, registers and AHB slave pink and grey, other cells light grey).
 ## Targets and results
 
 The design is **not signed off**. Run 08, on the RTL of commit 01e1a9a, has taken
-it through the clock tree, global routing with timing repair, and two
-detailed-route passes, which left 41,918 and then 8,906 markers (58,842 after
+it through the clock tree, global routing with timing repair, and three
+detailed-route passes, which left 41,918, 8,906 and 7,874 markers (58,842 after
 the first in run 05), most of them end-of-line keep-outs on M2. No layout has been routed to the end, so the checks
 that need one (timing after extraction, power, IR drop, DRC, LVS) have not been
 run.
@@ -38,7 +38,7 @@ run.
 | SLVT share | at most 25% | 0% (LVT, with 23 RVT cells) | run 08 global-route database, `scripts/measure_cells.py` |
 | Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 90; flush passes on the run-08 global-route netlist | `tests/scan/run.sh --odb`, run 08 (RTL 01e1a9a) |
 | Netlist against synthesis and RTL | proved equal | equal, and the bench passes on it; crossings, structure, placement and macros pass too | `signoff --only equiv,rtl,gatesim,structure,crossings,placement,macros` on the run-08 global-route database |
-| Routing, DRC, LVS, power, IR drop | sign-off clean | not run: detailed routing stopped in its third pass | run 08, 8,906 markers after the second pass |
+| Routing, DRC, LVS, power, IR drop | sign-off clean | not run: detailed routing stopped in its fourth pass | run 08, 7,874 markers after the third pass |
 
 Open items are listed in `signoff/pending`, with their figures.
 
