@@ -193,8 +193,8 @@ with their address registers and not on a tree of their own. On a leaf, the pin
 and its long wire made the macros arrive up to 59 ps after the flops' mean at
 the slow corner, against the 5% (59 ps) that the clock check allows for
 registers on port paths. After global routing each pin therefore moves to its
-own BUFx12 beside the macro, fed from the tree net two levels above its leaf. The constraints
-are read again once the tree is built, since the port budgets count from the
+own BUFx12 beside the macro, fed from the tree net two levels above its leaf.
+The constraints are read again once the tree is built, since the port budgets count from the
 registers' mean clock arrival, and setup and hold are then repaired at the slow
 and fast corners.
 

@@ -11,6 +11,9 @@ set block [ord::get_db_block]
 # clocks arrive up to 59 ps after the flops' mean at the slow corner. From two
 # levels up, through one BUFx12 beside the pin, they arrived 4 to 19 ps after it
 # with placement parasitics.
+# Opened before any estimate, this window leaves the estimate below without most
+# nets' wires, so the hold repair after it works on too fast data paths.
+# Estimating first instead stops that repair with EST-0104.
 global_route -start_incremental
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0

@@ -101,11 +101,11 @@ before it has estimated any parasitics. The estimate after that window timed
 most nets without their wires. It read setup at +136.8 ps, where the stage had
 ended at -67.7, and hold at -66.8 ps on 1,154 endpoints (SRAM write-data and
 scan-in pins), which the pass then repaired. The pass ended with +13.3 ps setup
-and +9.5 ps hold on that wrong estimate, with 512 cells added by the repair. A copy of the pass
-that estimated first read -67.7 ps setup and -5.6 ps hold after the window.
-Its hold repair then stopped with EST-0104 (inconsistent parasitics state), since
-the buffers had been made with odb commands inside the window. The routed run
-goes on from the first pass's database. The better home for the SRAM buffers is
+and +9.5 ps hold on that wrong estimate, with 512 cells added by the repair. A
+copy of the pass that estimated first read -67.7 ps setup and -5.6 ps hold after
+the window. Its hold repair then stopped with EST-0104 (inconsistent parasitics
+state), since the buffers had been made with odb commands inside the window.
+Detailed routing started from the database of the faulty pass. The better home for the SRAM buffers is
 the clock-tree hook, ahead of its repair, and that has not been tried.
 
 Checks on the global-route database

@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached:
 with placement parasitics and ideal clocks from ``make timing-place`` for runs 01
 to 04 and 07, and with global-route parasitics and the built tree for runs 05 and
 08. Hold is the worst hold slack at the fast corner there. No run has reached
-extraction, and the DRC column gives the detailed router's own count after its
-first pass.
+extraction, and the DRC column gives the detailed router's own marker count
+after its first pass, and after later passes where a run reached them.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,8 @@ port on `fabric_clk` at 400 MHz.
 
 ![Placed rru, flops coloured by unit, macros in black](doc/placed.png)
 
-The picture is the placement of run 05 after global routing, before the RTL of commit 01e1a9a (flops of `rru_smap` blue,
+The picture is the placement of run 05 after global routing, on the RTL before
+commit 01e1a9a (flops of `rru_smap` blue,
 `rru_replay_merge` orange, `rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl`
 purple, registers and AHB slave pink and grey, other cells light grey).
 
@@ -20,9 +21,9 @@ purple, registers and AHB slave pink and grey, other cells light grey).
 The design is **not signed off**. Run 08, on the RTL of commit 01e1a9a, has taken
 it through the clock tree, global routing with timing repair, and three
 detailed-route passes, which left 41,918, 8,906 and 7,874 markers (58,842 after
-the first in run 05), most of them end-of-line keep-outs on M2. No layout has been routed to the end, so the checks
-that need one (timing after extraction, power, IR drop, DRC, LVS) have not been
-run.
+the first in run 05), most of them end-of-line keep-outs on M2. No layout has
+been routed to the end, so the checks that need one (timing after extraction,
+power, IR drop, DRC, LVS) have not been run.
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
