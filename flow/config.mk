@@ -53,6 +53,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# One site of padding on each side of every cell in legalization, at placement,
+# after the clock tree and after global routing. Without it, neighbours' M1 pins
+# sat too close for M2 access: detailed routing began with 41,918 markers in run
+# 08, 14,433 of them M2 end-of-line keep-outs.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -23,7 +23,15 @@ foreach inst [$block getInsts] {
   dict set leaves [$net getName] [list $root [$driver getInst]]
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its clock's register tree
+# Feed each SRAM clock pin from its own buffer, two tree levels above the
+# nearest leaf of its clock's register tree
+# On the leaf net beside the flops, the pin and its long wire made the SRAM
+# clocks arrive up to 59 ps after the flops' mean at the slow corner. From two
+# levels up, through one BUFx12 beside the pin, they arrived 4 to 19 ps after it
+# with placement parasitics. The buffers are made here, ahead of the repair, so
+# that global routing routes their nets and every later estimate has them.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry name clock
   set inst [$block findInst $name]
@@ -40,9 +48,24 @@ foreach entry $::sram_clock_pins {
     if {$best eq "" || $d < $distance} { set best $leaf; set distance $d }
   }
   if {$best eq ""} { error "cts_post: no leaf of $clock for $name" }
-  $pin connect [$block findNet $best]
-  puts "cts_post: $name/clk on $best, [expr {$distance / double([$block getDbUnitsPerMicron])}] um from its buffer"
+  set source [$block findNet $best]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "macro_clock_$count"]
+  $net setSigType CLOCK
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $source
+  $buffer setLocation [expr {int($x) - 3 * [$block getDbUnitsPerMicron]}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "cts_post: $name/clk on [$source getName] through macro_clock_buffer_$count, nearest leaf $best [expr {$distance / double([$block getDbUnitsPerMicron])}] um away"
+  incr count
 }
+global_connect
 
 # Read the constraints again with the tree built
 # Port budgets now count from the registers' mean clock arrival.

@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_start.odb 5_route_start.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
 
 # Extract the routed wires for both corners
