@@ -89,8 +89,8 @@ b0-function: b0-copy macro-liberty
 # Each corner's timing view is written in a session of its own, since with both
 # corners loaded the fast view takes the slow corner's delays.
 views: finish
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/rru.gds
 	cp $(RESULTS)/rru.lef $(RESULTS)/rru_slow.lib $(RESULTS)/rru_fast.lib $(VIEWS)/

@@ -187,14 +187,14 @@ core may still sample them for two cycles after a fabric reset drops the request
 
 Each clock has one tree of BUFx12 LVT buffers, with the clock gates as inner
 nodes and their registers balanced against the ungated ones. The SRAM clock pins
-are taken off the net before the tree is built and each is then connected to the
-nearest leaf of the ungated ``core_clk`` tree, so that the macros are clocked
-with their address registers and not on a tree of their own. On a leaf, the pin
-and its long wire made the macros arrive up to 59 ps after the flops' mean at
-the slow corner, against the 5% (59 ps) that the clock check allows for
-registers on port paths. After global routing each pin therefore moves to its
-own BUFx12 beside the macro, fed from the tree net two levels above its leaf.
-The constraints are read again once the tree is built, since the port budgets count from the
+are taken off the net before the tree is built, so that the macros are clocked
+with their address registers and not on a tree of their own. Once the tree is
+built, each pin gets its own BUFx12 beside the macro, fed from the ungated
+``core_clk`` tree net two levels above the leaf nearest to the pin. Hung on the
+leaf itself, the pin and its long wire made the macros arrive up to 59 ps after
+the flops' mean at the slow corner, against the 5% (59 ps) that the clock check
+allows for registers on port paths. The buffers are made ahead of the tree's
+timing repair, so that repair and global routing see them. The constraints are read again once the tree is built, since the port budgets count from the
 registers' mean clock arrival, and setup and hold are then repaired at the slow
 and fast corners.
 

@@ -1,9 +1,19 @@
 # Setup timing after placement
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# TIMING_DB, TIMING_SDC and TIMING_SPEF time a later database, with its
+# extracted parasitics read for each corner
 set placed [expr {[info exists ::env(TIMING_DB)] ? $::env(TIMING_DB) : "3_place.odb"}]
-load_design $placed 3_place.sdc
-estimate_parasitics -placement
+set constraints [expr {[info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "3_place.sdc"}]
+load_design $placed $constraints
+if {[info exists ::env(TIMING_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TIMING_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 proc unit_of {name} {
   if {[regexp {^(u_[a-z_]+)[./]} $name -> unit]} { return $unit }

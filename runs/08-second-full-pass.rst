@@ -223,6 +223,63 @@ The third pass took 40 minutes and left 7,874, so the router is no longer
 clearing markers quickly. The run was stopped in the fourth pass, so this run has
 no routed database, no extraction and no full sign-off run.
 
+Routed to the end of the second pass
+------------------------------------
+
+After run 09's flow changes, run 08's global-route database was routed again
+with ``DETAILED_ROUTE_END_ITERATION=1`` on make's command line, so that the
+router stops after its second pass. That repeated the first two passes exactly
+(41,918 and 8,906 markers), in 2 h 16 min at 8 threads (33.4 GB peak). Filler,
+the final report (27 min), the GDS and both timing views followed, from the
+flow of commit 013fad5 with the final-report hook of run 09 added.
+
+With the extracted parasitics read for each corner (``make timing-place`` with
+``TIMING_DB``, ``TIMING_SDC`` and ``TIMING_SPEF``), setup at SS is -106.0 ps
+with 991 failing ``core_clk`` endpoints and -29.87 ns TNS; hold at FF is
+-11.1 ps. With ``scan_en`` and ``test_mode`` at 0 it is -100.4 ps on 853
+endpoints. Global routing had estimated -67.7 ps. Nearly all of the worst
+paths start at ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start unit to end unit (functional mode)
+     - Worst (ps)
+     - Endpoints
+   * - ports to ``u_refcount``
+     - -100.4
+     - 251
+   * - ports to ``u_smap``
+     - -95.2
+     - 341
+   * - ``u_ctrl`` to ``u_smap``
+     - -44.2
+     - 22
+   * - ``u_ctrl`` to ``u_ctrl``
+     - -42.9
+     - 118
+   * - ``u_refcount`` to ``u_refcount``
+     - -33.1
+     - 91
+
+The worst path, ``rn_alloc_rec[35]`` to ``u_refcount.share_q[241]``, passes
+three hold buffers that were added after the clock tree (about 65 ps), before
+the port's own buffer. The database has 2,036 cells named ``hold*`` after the
+tree and 3,498 after the hold pass, and its capture flop is clocked 34 ps before the launch reference, the
+flops' mean arrival::
+
+     1    0.5    8.8   22.8  851.9 v hold24955/Y (BUFx2_ASAP7_75t_L)
+     1    0.5    8.7   20.8  872.8 v hold24784/Y (BUFx2_ASAP7_75t_L)
+     1    0.7    9.2   21.1  893.9 v hold24956/Y (BUFx2_ASAP7_75t_L)
+                      357.6  357.6   clock network delay (propagated)
+                      323.3 1499.3   clock network delay (propagated)
+                            -100.4   slack (VIOLATED)
+
+A full ``signoff run`` on this layout (``-D variant=p08``) was started beside
+run 09's detailed routing and stopped after 14 minutes, when memory ran out
+for both. By then lock, design, structure, placement, grid and equiv had
+passed, and size was open as listed.
+
 Next
 ----
 

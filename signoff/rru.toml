@@ -8,10 +8,14 @@ patience = 4
 [limits]
 size_ratio = 0.75
 
+# The flow variant whose layout is judged: base, or eco after the timing ECO
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/rru/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rru/base/6_final.odb"
-gds = "build/flow/results/asap7/rru/base/6_final.gds"
+odb = "build/flow/results/asap7/rru/$variant/6_final.odb"
+gds = "build/flow/results/asap7/rru/$variant/6_final.gds"
 
 # The macro's power is the configuration's 4 mW alone, so its Liberty here is
 # the run-time copy without internal or leakage power (make macro-liberty).
