@@ -5,9 +5,10 @@ Each run below decided something, and has a record of its own. Slack is the
 worst ``core_clk`` setup slack at the slow corner at the last stage reached:
 with placement parasitics and ideal clocks from ``make timing-place`` for runs 01
 to 04 and 07, and with global-route parasitics and the built tree for runs 05 and
-08. Hold is the worst hold slack at the fast corner there. No run has reached
-extraction, and the DRC column gives the detailed router's own marker count
-after its first pass, and after later passes where a run reached them.
+08, and after extraction from the routed layout for run 09. Hold is the worst
+hold slack at the fast corner there. The DRC column gives the detailed router's
+own marker count after its first pass, and after later passes where a run
+reached them.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,7 @@ after its first pass, and after later passes where a run reached them.
      - not run
      - not measured
    * - `08 <08-second-full-pass.rst>`_
-     - Detailed routing, fourth pass (stopped)
+     - Detailed routing, fourth pass (stopped); later routed through two passes and extracted (-106.0 ps)
      - 108,714
      - -67.7
      - -2.89
@@ -93,3 +94,12 @@ after its first pass, and after later passes where a run reached them.
      - 0
      - 41,918 (8,906 after the second, 7,874 after the third)
      - 12,285, macros included
+   * - `09 <09-first-signoff-run.rst>`_
+     - Routed through two detailed-route passes, GDS, full sign-off run
+     - 108,714
+     - -81.5
+     - -12.53
+     - +4.7
+     - 0
+     - 41,092 (8,385 after the second)
+     - 12,447, macros included

@@ -9,21 +9,22 @@ moves share a tag, and a background walk returns squashed tags to the allocator.
 The block is flat, one level named `rru`, in ASAP7, for `core_clk` at 850 MHz with an AHB-Lite register
 port on `fabric_clk` at 400 MHz.
 
-![Placed rru, flops coloured by unit, macros in black](doc/placed.png)
+![Routed rru, flops coloured by unit, macros in black](doc/placed.png)
 
-The picture is the placement of run 05 after global routing, on the RTL before
-commit 01e1a9a (flops of `rru_smap` blue,
-`rru_replay_merge` orange, `rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl`
-purple, registers and AHB slave pink and grey, other cells light grey).
+The picture is the routed layout of run 09 (RTL of commit 01e1a9a, flow of
+commit a7ed56b): flops of `rru_smap` blue, `rru_replay_merge` orange,
+`rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl` purple, registers and
+AHB slave pink and grey, other cells light grey. Hatched rows hold only filler:
+the placer packs the logic to its target density of 0.62 and leaves the rest of
+the core empty.
 
 ## Targets and results
 
-The design is **not signed off**. Run 08, on the RTL of commit 01e1a9a, has taken
-it through the clock tree, global routing with timing repair, and three
-detailed-route passes, which left 41,918, 8,906 and 7,874 markers (58,842 after
-the first in run 05), most of them end-of-line keep-outs on M2. No layout has
-been routed to the end, so the checks that need one (timing after extraction,
-power, IR drop, DRC, LVS) have not been run.
+The design is **not signed off**. Run 09 took it through detailed routing,
+stopped after the router's second pass with 8,385 markers left, then filler,
+extraction, GDS, the timing views and a full `signoff run` in both modes. That
+run's failures are in `signoff/pending`; routing does not converge in this
+outline (runs/09).
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -31,15 +32,15 @@ power, IR drop, DRC, LVS) have not been run.
 | Recovery latency over ceil(k/3)+3 | at most 0 | 0 | bench, every recovery of every run |
 | Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 5e6601a |
 | Coverage | 90% of lines and branches | 99.12% and 99.12% | `signoff --only coverage`, commit 5e6601a |
-| Cells | about 50,000 | 108,714 at synthesis (98,801 logic cells) | run 08, RTL of commit 01e1a9a, `signoff --only size` |
-| Utilization | 48% at floorplan | 47.9% at floorplan, 51.5% after global routing | run 08 (RTL 01e1a9a, flow 5b206e1), `scripts/measure_cells.py` |
-| core_clk setup at SS | met after extraction | -67.7 ps at global routing (estimate) | run 08 (RTL 01e1a9a, flow 5b206e1) |
-| Hold at FF | met after extraction | -37.1 ps at global routing (estimate); the hold pass after it timed most nets without wires (run 08 record) | run 08 (RTL 01e1a9a, flow 5b206e1) |
-| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 63.7 / 56.7 ps, fabric_clk 22.4 / 12.6 ps; SRAM clocks 4 to 19 ps after the flops' mean at SS | run 08 global-route database with placement parasitics (RTL 01e1a9a, flow 5b206e1), `scripts/measure_clocks.py` |
-| SLVT share | at most 25% | 0% (LVT, with 23 RVT cells) | run 08 global-route database, `scripts/measure_cells.py` |
-| Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 90; flush passes on the run-08 global-route netlist | `tests/scan/run.sh --odb`, run 08 (RTL 01e1a9a) |
-| Netlist against synthesis and RTL | proved equal | equal, and the bench passes on it; crossings, structure, placement and macros pass too | `signoff --only equiv,rtl,gatesim,structure,crossings,placement,macros` on the run-08 global-route database |
-| Routing, DRC, LVS, power, IR drop | sign-off clean | not run: detailed routing stopped in its fourth pass | run 08, 7,874 markers after the third pass |
+| Cells | about 50,000 | 108,714 at synthesis (98,801 logic cells) | run 08 synthesis, RTL of commit 01e1a9a, `signoff --only size` |
+| Utilization | 48% at floorplan | 47.9% at floorplan, 51.25% routed | runs 08 and 09, `scripts/measure_cells.py` |
+| core_clk setup at SS | met after extraction | -81.5 ps, TNS -12.53 ns (flow's final report) | run 09, extracted |
+| Hold at FF | met after extraction | +4.7 ps (flow's final report) | run 09, extracted |
+| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 83.2 / 66.2 ps, fabric_clk 20.4 / 9.9 ps; SRAM clocks 341 to 358 ps at SS, against the flops' mean of 348 | run 09 routed database, extracted, `scripts/measure_clocks.py` |
+| SLVT share | at most 25% | 0% (LVT, with 23 RVT cells) | run 09 routed database, `scripts/measure_cells.py` |
+| Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh --odb`, run 09 |
+| Routing, DRC, LVS | sign-off clean | 8,385 router markers; LVS finds 390 shorts | run 09, `signoff run` |
+| Power, IR drop | IR within 3% per rail | see runs/09 | run 09, `signoff run` |
 
 Open items are listed in `signoff/pending`, with their figures.
 
@@ -63,7 +64,7 @@ and the four-state reset simulation. It prints `N passed, N failed` last.
 
 | Command | What it does |
 | --- | --- |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The flow stages, into `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The flow stages, into `build/flow`; `make route DETAILED_ROUTE_END_ITERATION=1` stops the router after its second pass, as in run 09 |
 | `make eco` | Timing ECO on the routed database, as the flow variant `eco` |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, into `build/views` |
 | `make signoff` | The whole flow, the views, the scan flush, the measurements and `signoff run signoff/rru.toml` |
