@@ -194,15 +194,36 @@ checks. The tool's lines for the checks that did not pass::
             fail port_skew/func/SS/core_clk: 0.059728 ns (at most 0.0588), u_rmap.dst_q[13]$_DFF_P_/CLK at 0.4009, mean 0.3412; 12 of 1776 port registers over
             fail slew/func/TT: 69.687 ps (at most 60), u_refcount.pending_q[136]$_SDFF_PN1_/CLK; 2 of 4120 pins over
             fail slew/shift/TT: 69.687 ps (at most 60), u_refcount.pending_q[136]$_SDFF_PN1_/CLK; 2 of 4120 pins over
+    FAIL  routing      4 of 34 items passed, 2883 s
+            fail rules/Lef58EolKeepOut/M2: 2937 in .../routing/violations.txt: ...
+            (28 more rule items, the router's 8,006 markers in all, and shorts: 767 shorts between nets)
     FAIL  drc          3 of 12 items passed, 2550 s
             fail rule/M4.AUX.3: 84 of 'M4 may not bend' ...
             (and M4.S.2 83, M4.S.1 64, V4.S.1-2-3 13, V3.S.2 6, V5.S.1-2-3 6, M5.S.2 4, M6.S.2 2, V3.S.1 1)
             note: the deck ran on 56 of the die's 276 windows; --seed draws others
 
-Hold passes in both modes at every corner, and so do lock, design, bench,
-coverage, placement, structure, grid, macros, crossings, equiv, parasitics,
-corners, power, constrained, exceptions, sdc, ir, gatesim and rtl. Each
-failure stands in ``signoff/pending`` with its figure.
+The verdict::
+
+    SIGNOFF FAIL rru (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks, electrical; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold passes in both modes at every corner (+5.1 ps at FF, the least), and so
+do lock, design, bench, coverage, mutants, placement, structure, grid, macros,
+crossings, equiv, parasitics, corners, power, constrained, exceptions, sdc, ir,
+gatesim, rtl and goals. Setup at TT and FF is met (+94.9 and +195.4 ps). Each
+failure stands in ``signoff/pending`` with its figure. From the same run:
+
+- Power on the workload at TT: 58.76 mW, of which 36.05 mW in the nine macros,
+  counted at 4 mW each through the run-time macro Liberty, and 3.77 mW in the
+  clock network. The macro figures rest on its typical-only view and are
+  estimates.
+- Static IR drop, fed at the M9 pins: 2.31% (16.2 mV) on VDD and 2.66%
+  (18.6 mV) on VSS, both worst at an SRAM, against 3%. They rest on the macro's
+  power and are estimates too.
+- Mutants 93.3% (28 of 30) and 95% (19 of 20) of the control set; coverage
+  99.12% of lines and 99.12% of branches.
+- Wire: 860,173 um, with 7,529 um on M7; 1,365,525 vias.
+
+``runs/signoff.csv`` holds the run's main figures, written by ``--record``.
 
 Next
 ----

@@ -39,8 +39,9 @@ outline (runs/09).
 | Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 83.2 / 66.2 ps, fabric_clk 20.4 / 9.9 ps; SRAM clocks 341 to 358 ps at SS, against the flops' mean of 348 | run 09 routed database, extracted, `scripts/measure_clocks.py` |
 | SLVT share | at most 25% | 0% (LVT, with 23 RVT cells) | run 09 routed database, `scripts/measure_cells.py` |
 | Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh --odb`, run 09 |
-| Routing, DRC, LVS | sign-off clean | 8,385 router markers; LVS finds 390 shorts | run 09, `signoff run` |
-| Power, IR drop | IR within 3% per rail | see runs/09 | run 09, `signoff run` |
+| Routing, DRC, LVS | sign-off clean | 8,006 router markers and 767 shorts; DRC fails 9 rules; LVS finds 390 shorts | run 09, `signoff run` |
+| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | setup -81.5 ps at SS in func, met at TT and FF; hold met everywhere (+5.1 ps least); port skew 59.7 ps of 58.8 | run 09, `signoff run` |
+| Power, IR drop | IR within 3% per rail, macros at 4 mW | 58.76 mW on the workload; IR 2.31% on VDD, 2.66% on VSS (estimates: the macro has a typical-only view) | run 09, `signoff run` |
 
 Open items are listed in `signoff/pending`, with their figures.
 
