@@ -51,7 +51,7 @@ Figures
      - -10.66
      - +10.0
      - 51%
-     - 5 min
+     - 4 min
 
 Slack is from the flow's own reports at the slow corner for setup and at the
 fast corner for hold, with placement or global-route parasitics. Setup after
