@@ -1,4 +1,4 @@
-# Setup timing after placement
+# Setup timing by unit, after placement or on a later database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # TIMING_DB, TIMING_SDC and TIMING_SPEF time a later database, with its

@@ -8,7 +8,8 @@ patience = 4
 [limits]
 size_ratio = 0.75
 
-# The flow variant whose layout is judged: base, or eco after the timing ECO
+# The flow variant whose layout is judged: base, eco after the timing ECO, or a
+# run's own variant folder. Every variant starts from base's synthesized netlist.
 [vars]
 variant = "base"
 
