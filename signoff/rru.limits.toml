@@ -74,3 +74,10 @@ max = 32
 [[goal]]
 figure = "bench_latency_excess_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 225.342 x 115.020 um (core 221.022 x 110.700 um, 2.0:1),
+# from 48% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 25918.0
+max = 25919.0
