@@ -52,11 +52,13 @@ cts: place
 	$(ORFS) cts
 
 # Global routing, a hold pass of its own, then detailed routing and filler cells
+# The hold pass rewrites 5_1_grt.odb and records its checksum, so it runs again
+# only when global routing has written a different database.
 route: cts
 	$(ORFS) grt
-	test $(RESULTS)/5_1_grt_hold.done -nt $(RESULTS)/5_1_grt.odb || \
+	sha256sum $(RESULTS)/5_1_grt.odb | cmp -s - $(RESULTS)/5_1_grt_hold.done || \
 		{ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold && \
-		touch $(RESULTS)/5_1_grt_hold.done; }
+		sha256sum $(RESULTS)/5_1_grt.odb > $(RESULTS)/5_1_grt_hold.done; }
 	$(ORFS) route
 
 # Final database, netlist, parasitics and GDS
