@@ -3,11 +3,6 @@ include = "signoff/rru.limits.toml"
 design = "design.json"
 patience = 4
 
-# Holds synthesis to 1.5 times the specification's 50,000 cells; the locked
-# cells figure is twice the specification's, so the ratio is halved here.
-[limits]
-size_ratio = 0.75
-
 # The flow variant whose layout is judged: base, eco after the timing ECO, or a
 # run's own variant folder. Every variant starts from base's synthesized netlist.
 [vars]

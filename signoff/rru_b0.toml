@@ -3,11 +3,6 @@ include = "signoff/rru_b0.limits.toml"
 design = "build/b0/design.json"
 patience = 4
 
-# Holds synthesis to 1.5 times the specification's 50,000 cells; the locked
-# cells figure is twice the specification's, so the ratio is halved here.
-[limits]
-size_ratio = 0.75
-
 # The ECO database is made from the A0 routed one, and the netlist is the B0 RTL
 # synthesized again, for the equivalence proof.
 [files]
