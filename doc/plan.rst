@@ -300,34 +300,69 @@ The first estimate of the core area at 48% was about 14,000 um2 of core for
 60,000 cells, which gave about 168 x 84 um. The floorplan script fixes the
 outline from the synthesized area instead. The netlist of run 03 has 107,125
 cells and 11,109 um2 of standard cells, which at 48% with the macros gives a core
-of 221.0 x 110.7 um inside a die of 225.3 x 115.0 um. The reference counts are the
-largest unit by far, as the table shows (a per-unit mapping with Yosys and ABC,
-without the flow's buffers).
+of 221.0 x 110.7 um inside a die of 225.3 x 115.0 um.
+
+The specification's estimate of about 50,000 cells was half the count.
+Synthesized flat by the flow in run 08, the RTL of commit 01e1a9a has 98,801
+logic cells, 9,903 buffers, a tie cell and the nine macros (108,714 in all).
+The table splits the logic by unit from a synthesis of the same RTL with the
+flow settings of commit 4b79134 and the hierarchy kept
+(``SYNTH_HIERARCHICAL=1``, ``SYNTH_MINIMUM_KEEP_SIZE=0``). Flops are counted in
+the flat netlist by the unit prefix of their names, and the hierarchical netlist
+has the same 4,120, unit for unit.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
+     - Logic cells
      - Flops
    * - ``rru_refcount``
-     - about 40,000
-     - about 1,700
+     - 58,654
+     - 1,716
    * - ``rru_smap``
-     - 11,923
-     - 401
+     - 17,390
+     - 400
    * - ``rru_replay_ctrl``
-     - 7,932
-     - 897
+     - 11,309
+     - 896
    * - ``rru_replay_merge``
-     - 7,676
-     - 362
+     - 11,302
+     - 361
    * - ``rru_rmap``
-     - 4,659
+     - 5,662
      - 348
    * - ``rru_regs``, ``rru_ahb``, ``rru_ahb_cdc``
-     - about 1,400
-     - about 400
+     - 2,422
+     - 395
+   * - ``rru_log``
+     - 558
+     - 0
+   * - ``rru_reset_sync``, two
+     - 10
+     - 4
+   * - Total with the hierarchy kept
+     - 107,307
+     - 4,120
+   * - Flat netlist of run 08
+     - 98,801
+     - 4,120
 
-``REPLAY_GROUPS`` stays at 3, since the block is already about twice the planned
-50,000 cells at that size, and 4 would add a fourth bank and a wider merge.
+Logic cells leave out buffers, ties and macros, as the sign-off size check
+does, and include the flops and clock gates. The hierarchy costs 8,506 logic
+cells (8.6%) and 511 buffers (10,414 against 9,903). The flops agree, so the
+difference is in the combinational mapping. ABC maps each kept module alone and
+cannot merge logic across its ports, and it chose inverting gates there that the
+flat mapping did not (11,151 more AOI and OAI cells, 12,083 fewer AO and OA).
+Read the per-unit figures as shares of the flat netlist.
+
+``rru_refcount`` alone is larger than the whole estimate. Each of its 256
+two-bit counts can take up to 18 updates a cycle, so each count gathers its own
+net update from all 18 staged update tags, and each share bit compares the tag
+with the six allocation tags of the cycle. That logic is repeated 256 times.
+The speculative map is the next largest, with 18 lookups of 32 entries, each
+with forwarding from the six allocation slots of the same cycle.
+
+The sign-off size check holds the netlist to 1.5 times the planned 100,000
+cells. ``REPLAY_GROUPS`` stays at 3, since the flat netlist is already close to
+the planned count at that size, and 4 would add a fourth bank and a wider merge.
