@@ -7,14 +7,14 @@ its abstract LEF and time it from its Liberty views, one for the slow corner and
 one for the fast corner. Signals inside the block route on M2 to M7, and M8 and
 M9 carry its power grid.
 
-The block is not signed off. The measured figures on this page come from run
-09, which was made with the RTL of commit 01e1a9a and the flow of commit
-a7ed56b, unless a table names another source. The run's
-record ("Run 09: padding, SRAM clock buffers in the tree's hook, first full
-sign-off run") gives the failures in full. Detailed routing was stopped after
-its second pass, so the layout still has router markers, shorts and DRC errors,
-and setup is missed at the slow corner (see Status). Use the views of run 09
-for floorplanning and timing budgets, not as a layout to tape out.
+The block is not signed off. The measured figures on this page come from run 09,
+which was made with the RTL of commit 01e1a9a and the flow of commit a7ed56b,
+unless a table names another source. The run's record ("Run 09: padding, SRAM
+clock buffers in the tree's hook, first full sign-off run") gives the failures
+in full. Detailed routing was stopped after its second pass, so the layout still
+has router markers, shorts and DRC errors, and setup is missed at the slow
+corner (see Status). Use the views of run 09 for floorplanning and timing
+budgets, not as a layout to tape out.
 
 Pins
 ----
