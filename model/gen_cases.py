@@ -294,7 +294,7 @@ class CaseBuilder:
             self.pin = 0 if reset else 1
         inputs = CoreInputs(reset_n=self.pin)
         cycle = len(self.vectors)
-        in_reset = model.sync[1] is None or model.in_reset()
+        in_reset = model.sync[-1] is None or model.in_reset()
 
         if in_reset and not self.was_in_reset and model.known:
             self.stats["reset_in_replay"] += int(model.replay_active())
@@ -307,6 +307,8 @@ class CaseBuilder:
             inputs.lookup = lookup if lookup is not None else self.sweep()
             if self.rng.random() < 0.5:
                 self.fill_garbage(inputs)
+            if override is not None:
+                override(inputs)
             return self.apply(inputs, wait)
 
         for tag in outputs.free_tags or []:
@@ -814,13 +816,42 @@ def pack_ahb(entry):
     return value
 
 
-# first cycle out of reset
-def leave_reset(builder, first_cycle=None):
+# Wait until the rising pin has passed the synchronizer and the reset copies, so
+# that the next cycle is the first out of reset. A short pulse may not have
+# reached the copies yet when the pin rises.
+def leave_reset(builder):
     builder.pin = 1
-    while builder.model.in_reset():
+    while 0 in builder.model.sync:
         builder.tick()
-    if first_cycle is not None:
-        builder.tick(override=first_cycle, request=False, retire=False)
+
+
+# retire of one register's reset tag, with a request
+def retire_reset_tag(register):
+    def drive(inputs):
+        inputs.retire_valid = [1, 0, 0, 0, 0, 0]
+        inputs.retire_dst[0] = register
+        inputs.retire_tag[0] = register
+        inputs.retire_group = 0
+        inputs.retire_last = 1
+        inputs.request_valid = 1
+        inputs.request_group = 0
+        inputs.request_slot = 0
+    return drive
+
+
+# Count the cycles from the one in which core_rst_n rises. A retire and a request
+# in cycle 2, the last in reset, are ignored, and those of cycle 3, the first out
+# of reset, are taken. Each retire releases the reset tag of its register, and
+# each request is rejected, since no group is live.
+def traffic_at_release(builder):
+    model = builder.model
+    builder.poisoned.update((5, 6))
+    builder.run(2)
+    builder.tick(override=retire_reset_tag(6))
+    builder.tick(override=retire_reset_tag(5), request=False, retire=False, alloc=False)
+    builder.run(4, request=False, retire=False, alloc=False)
+    if model.count[5] == 0 and model.count[6] == 1 and model.counters["rejected"] == 1:
+        builder.stats["release_traffic"] += 1
 
 
 def live_entry(builder, position=None, minimum=1):
@@ -1265,18 +1296,8 @@ def case_reset_core(builder):
                        ("read", "CTRL"), ("read", "ID", None, 1), ("read", "STATUS")])
     builder.core_reset(6)
 
-    # retire and request in the first cycle out of reset
-    def first_cycle(inputs):
-        inputs.retire_valid = [1, 0, 0, 0, 0, 0]
-        inputs.retire_dst[0] = 5
-        inputs.retire_tag[0] = 5
-        inputs.retire_group = 0
-        inputs.retire_last = 1
-        inputs.request_valid = 1
-        inputs.request_group = 0
-        inputs.request_slot = 0
-    builder.poisoned.add(5)
-    leave_reset(builder, first_cycle)
+    # retire and request in the last cycle in reset and the first out of it
+    traffic_at_release(builder)
     builder.run(200)
     builder.ahb_block([("read", name) for name in CORE_REGISTERS])
 
@@ -1288,10 +1309,16 @@ def case_reset_core(builder):
     builder.wait_ready(retire=False)
     builder.run(4, request=False, retire=False)
     builder.core_reset(2)
+    rise = len(builder.vectors)
     leave_reset(builder)
     builder.tick(request=False, retire=False)
     builder.tick(request=False, retire=False, alloc=True)
-    builder.stats["first_ready_alloc"] += int(builder.model.last_alloc is not None)
+
+    # The pulse reaches the copies in the cycle after the pin rises, and rn_ready
+    # first rises three cycles later.
+    ready = [vector["outputs"].ready for vector in builder.vectors[rise + 1:]]
+    if ready == [0, 0, 0, 1] and builder.model.last_alloc is not None:
+        builder.stats["first_ready_alloc"] += 1
     builder.run(25)
 
     # reset while tags are handed out, and an access cut off by it
@@ -1611,7 +1638,7 @@ REQUIRED = {
                    "retire_in_copy",
                    "walk_bank_wait"],
     "full_log": ["full_log", "wrap", "share_directed", "share_zero", "freed_over_six"],
-    "reset_core": ["first_ready_alloc", "reset_in_replay", "reset_in_walk",
+    "reset_core": ["first_ready_alloc", "release_traffic", "reset_in_replay", "reset_in_walk",
                    "reset_in_handout"],
     "reset_fabric": ["behind_other", "behind_other_error"],
     "random_moves": ["share_zero", "share_refused"],

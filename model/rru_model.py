@@ -24,6 +24,7 @@ FAULTS = {
     "batch_past_end": "the last batch keeps the live slots of groups past the end point",
     "walk_resumes": "a new request leaves the walk where it was",
     "map_keeps_reset": "a core reset alone leaves the speculative map as it was",
+    "reset_early": "the core enters and leaves reset a cycle early, as if the synchronizer reset every unit",
 }
 
 EVENT_NAMES = ["recoveries", "rejected", "batches", "walk_reads",
@@ -101,7 +102,9 @@ class RecoveryUnit:
         self.P = replay_groups
         self.faults = set(faults)
         self.cycle = 0
-        self.sync = [None, None]
+        # two synchronizer flops and the units' reset copies
+        stages = 2 if "reset_early" in self.faults else 3
+        self.sync = [None] * stages
         self.known = False
         self.log = [None] * GROUPS
         self.reset_state()
@@ -147,9 +150,12 @@ class RecoveryUnit:
         self.last_alloc = None
         self.last_k = None
 
-    # reset synchronizer
+    # reset synchronizer and copies
     def in_reset(self):
-        return self.sync[1] == 0
+        return self.sync[-1] == 0
+
+    def sample_reset(self, reset_n):
+        self.sync = [reset_n] + self.sync[:-1]
 
     def offset(self, group, origin=None):
         return (group - (self.O if origin is None else origin)) % GROUPS
@@ -175,7 +181,7 @@ class RecoveryUnit:
         return replay.start <= cycle <= last
 
     def outputs(self):
-        if not self.known or self.sync[1] is None:
+        if not self.known or self.sync[-1] is None:
             return CoreOutputs()
         if self.in_reset():
             return CoreOutputs(self.lookup_q, self.share_q, 0, [])
@@ -195,8 +201,8 @@ class RecoveryUnit:
         self.last_alloc = None
         self.last_k = None
 
-        if self.sync[1] is None:
-            self.sync = [inputs.reset_n, self.sync[0]]
+        if self.sync[-1] is None:
+            self.sample_reset(inputs.reset_n)
             self.cycle += 1
             return outputs
 
@@ -208,7 +214,7 @@ class RecoveryUnit:
             self.known = True
             self.lookup_q = None
             self.share_q = None
-            self.sync = [inputs.reset_n, self.sync[0]]
+            self.sample_reset(inputs.reset_n)
             self.cycle += 1
             return outputs
 
@@ -474,7 +480,7 @@ class RecoveryUnit:
         self.last_walk_read = walk_read
         self.last_alloc = alloc
 
-        self.sync = [inputs.reset_n, self.sync[0]]
+        self.sample_reset(inputs.reset_n)
         self.cycle += 1
         return outputs
 

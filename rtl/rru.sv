@@ -51,6 +51,13 @@ module rru #(
 
   logic core_rst;
   logic fabric_rst;
+  logic ctrl_rst;
+  logic merge_rst;
+  logic smap_rst;
+  logic rmap_rst;
+  logic refcount_rst;
+  logic regs_rst;
+  logic bridge_rst;
 
   logic         alloc_fire;
   logic         restart;
@@ -111,10 +118,23 @@ module rru #(
     .rst   (fabric_rst)
   );
 
+  // core reset copies, one per unit
+  // Each unit is reset from a register of its own, so that the placer can put
+  // the register beside the unit and the synchronizer drives seven loads, not
+  // the whole die. The copies are equal, and keep stops synthesis from merging
+  // them.
+  (* keep *) always_ff @(posedge core_clk) ctrl_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) merge_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) smap_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) rmap_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) refcount_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) regs_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) bridge_rst <= core_rst;
+
   // recovery control and group state
   rru_replay_ctrl #(.REPLAY_GROUPS(P)) u_ctrl (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (ctrl_rst),
     .scan_en          (scan_en),
     .rc_valid         (rc_valid),
     .rc_group         (rc_group),
@@ -157,7 +177,7 @@ module rru #(
   // replay merge
   rru_replay_merge #(.REPLAY_GROUPS(P)) u_merge (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (merge_rst),
     .scan_en      (scan_en),
     .log_rdata    (log_rdata),
     .batch_valid  (batch_valid),
@@ -171,7 +191,7 @@ module rru #(
   // speculative map
   rru_smap u_smap (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (smap_rst),
     .scan_en      (scan_en),
     .rn_lkp_idx   (rn_lkp_idx),
     .rn_lkp_tag   (rn_lkp_tag),
@@ -186,7 +206,7 @@ module rru #(
   // retirement map
   rru_rmap u_rmap (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (rmap_rst),
     .scan_en       (scan_en),
     .rt_valid      (rt_valid),
     .rt_dst        (rt_dst),
@@ -209,7 +229,7 @@ module rru #(
   // reference counts and free picker
   rru_refcount u_refcount (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (refcount_rst),
     .scan_en       (scan_en),
     .alloc_fire    (alloc_fire),
     .rn_alloc_rec  (rn_alloc_rec),
@@ -229,7 +249,7 @@ module rru #(
   // registers and event counters
   rru_regs #(.REPLAY_GROUPS(P)) u_regs (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (regs_rst),
     .scan_en     (scan_en),
     .access      (reg_access),
     .write       (reg_write),
@@ -274,7 +294,7 @@ module rru #(
   rru_ahb_cdc u_bridge (
     .fabric_clk    (fabric_clk),
     .core_clk      (core_clk),
-    .core_rst      (core_rst),
+    .core_rst      (bridge_rst),
     .scan_en       (scan_en),
     .bridge_req    (bridge_req),
     .bridge_write  (bridge_write),

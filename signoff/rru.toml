@@ -45,7 +45,7 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.u_sync.meta"]
 modes = ["func"]
-reason = "The core reset pin is asynchronous and enters only its two-flop synchronizer, whose output resets the core domain synchronously."
+reason = "The core reset pin is asynchronous and enters only its two-flop synchronizer, whose output resets the core domain synchronously through one register per unit."
 
 [[crossing]]
 scheme = "reset"
@@ -69,9 +69,9 @@ reason = "The acknowledge is a registered level that follows the synchronized re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.u_sync.q"]
+from = ["bridge_rst"]
 to = ["u_bridge.u_core_reset_sync.meta"]
-reason = "The synchronized core reset is a registered level that the fabric side reads only as status, through a two-flop synchronizer."
+reason = "The bridge's copy of the synchronized core reset is a registered level that the fabric side reads only as status, through a two-flop synchronizer. It equals the copies that reset the core units, so the fabric side never sees the core out of reset before its registers."
 
 # Bridge data
 [[crossing]]
