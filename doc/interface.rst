@@ -173,13 +173,31 @@ live when ``off(g) < N``.
 Reset
 -----
 
-Each reset pin is sampled by two flops of its own clock. The domain is in reset
-in every cycle in which the second flop holds 0, so a reset takes effect two
-cycles after the pin falls and ends two cycles after it rises. In each cycle in
-reset, every state above takes its reset value at the end of the cycle, and in
-the core domain ``rn_ready`` and ``ft_valid`` are 0 and ``rc_*``, ``rt_*`` and
-``rn_alloc_*`` are ignored. A retire or a request presented in the first cycle
-out of reset is taken. ``rn_ready`` first rises in the second cycle out of reset.
+Each reset pin is sampled by two flops of its own clock. The fabric domain is in
+reset in every cycle in which the second flop holds 0, so a fabric reset takes
+effect two cycles after ``fabric_rst_n`` falls and ends two cycles after it
+rises. In the core domain the second flop drives one reset register for each
+unit, and the domain is in reset in every cycle in which these registers hold
+the reset. A core reset therefore takes effect three cycles after
+``core_rst_n`` falls and ends three cycles after it rises.
+
+In each cycle in reset, every state above takes its reset value at the end of
+the cycle, and in the core domain ``rn_ready`` and ``ft_valid`` are 0 and
+``rc_*``, ``rt_*`` and ``rn_alloc_*`` are ignored. For ``core_rst_n`` first high in
+cycle c, the core ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Core domain
+   * - c, c+1, c+2
+     - In reset
+   * - c+3
+     - First cycle out of reset. ``rn_ready`` is 0, and a retire or a request
+       presented in this cycle is taken
+   * - c+4
+     - ``rn_ready`` is high unless a request of cycle c+3 holds it low
 
 Each reset pin must stay low for at least three cycles of its own clock, so that
 the domain is already in reset when the pin rises. Every pipeline register that
@@ -528,7 +546,11 @@ and CLEAR acts in the cycle of the write.
 
 An access to a core register while the core domain is in reset, and one that a
 core reset cuts off, ends with an ERROR response, and a write that ended so may
-or may not have taken effect. A core reset shorter than three ``fabric_clk``
+or may not have taken effect. The fabric side takes the core reset from one of
+the core's reset registers through two flops of ``fabric_clk``, so it never sees
+the core domain out of reset before the core registers are, and an access that
+starts within two ``fabric_clk`` cycles after the core domain leaves reset can
+still end with ERROR. A core reset shorter than three ``fabric_clk``
 cycles may go unseen by the fabric side. An access in flight then completes
 with OKAY, a write may or may not take effect, and the data of a read is
 undefined.

@@ -179,11 +179,18 @@ to the fabric side the same way, so that an access to a core register while the
 core is in reset ends with an ERROR response.
 
 Both resets are asynchronous at the pins, synchronized by ``rru_reset_sync`` and
-used synchronously. A reset of one domain leaves the other running. Every
-``rru_clock_gate`` in front of registers with a reset value has the domain's
-synchronized reset ORed into its enable, so the reset reaches the gated flops.
-The bridge's held address, direction and write data have no reset, because the
-core may still sample them for two cycles after a fabric reset drops the request.
+used synchronously. A reset of one domain leaves the other running. The
+synchronized core reset drives one register for each unit, and each unit takes
+its reset from its own copy, so that the placer can put every copy beside the
+logic it resets. In run 07 the reset net, driven from the synchronizer alone,
+spanned the die and missed setup at the slow corner by 389.6 ps on 829 endpoints
+of ``rru_replay_ctrl``. The copies add one cycle to the core domain's entry into
+and exit from reset, and the bridge reports the core reset to the fabric side
+from its own copy. Every ``rru_clock_gate`` in front of registers with a reset
+value has the reset of its unit ORed into its enable, so the reset reaches the
+gated flops. The bridge's held address, direction and write data
+have no reset, because the core may still sample them for two cycles after a
+fabric reset drops the request.
 
 Each clock has one tree of BUFx12 LVT buffers, with the clock gates as inner
 nodes and their registers balanced against the ungated ones. The SRAM clock pins

@@ -44,8 +44,10 @@ Runs
    * - ``full_log``
      - A request with 96 surviving groups, and three references to one tag
    * - ``reset_core``
-     - Core reset alone during replay, walk and tag hand-out, and traffic in the
-       first cycle out of reset
+     - Core reset alone during replay, walk and tag hand-out. Counted from the
+       cycle in which ``core_rst_n`` rises, a retire and a request in the last
+       cycle in reset and in the first cycle out of it, and an allocation in the
+       first cycle with ``rn_ready`` high
    * - ``reset_fabric``
      - Fabric reset pulses during AHB traffic, and a transfer in the first fabric
        cycle after the reset. Transfers on either side of another slave's
@@ -138,9 +140,10 @@ The B0 RTL leaves the same three survivors. The two mutants in the draw that
 reach the share flag through the staged increments (``rru_refcount.sv`` line
 314) are caught in both revisions by ``shared_tags`` and its B0 copy.
 
-The pairs of update lanes that can carry one tag in one cycle are covered for
-94 of 153. The rest are allocation-and-walk pairs, which need a move of a tag in
-the same cycle as the walk returns a squashed copy of it.
+Of the 153 pairs of update lanes that can carry one tag in one cycle,
+``shared_tags`` and ``walk_bounds`` together cover 123. The 30 left are
+allocation-and-walk pairs, which need a move of a tag in the same cycle as the
+walk returns a squashed copy of it.
 
 The bench reads the counters only when the core side is quiet, so the cycle in
 which an event is counted is not checked. The minimum reset pulse of three
