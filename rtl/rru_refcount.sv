@@ -42,6 +42,33 @@ module rru_refcount (
     return (sum > 5'd6) ? 3'd6 : sum[2:0];
   endfunction
 
+  // Counts of matching updates are kept in thermometer code, bit k set for
+  // more than k, since a binary adder chain does not fit behind the retire
+  // and walk inputs.
+  function automatic logic [2:0] count_three(
+    input logic [2:0] bits
+  );
+    logic [2:0] count;
+    count[0] = |bits;
+    count[1] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]);
+    count[2] = &bits;
+    return count;
+  endfunction
+
+  function automatic logic [11:0] add_counts(
+    input logic [11:0] a,
+    input logic [11:0] b
+  );
+    logic [11:0] sum;
+    for (int k = 0; k < 12; k++) begin
+      sum[k] = a[k] | b[k];
+      for (int j = 0; j < k; j++) begin
+        sum[k] = sum[k] | (a[j] & b[k-1-j]);
+      end
+    end
+    return sum;
+  endfunction
+
   logic [SLOTS-1:0]   alloc_valid;
   logic [8*SLOTS-1:0] alloc_tag;
   logic [SLOTS-1:0]   walk_rec_valid;
@@ -61,12 +88,9 @@ module rru_refcount (
   logic               ret_clk;
   logic               walk_clk;
 
-  logic [UPDATES-1:0] update_valid;
   logic [7:0]         update_tag [UPDATES];
-  logic [UPDATES-1:0] same [UPDATES];
-  logic [UPDATES-1:0] first;
-  logic [3:0]         net_code [UPDATES];
-  logic [1:0]         held_code [SLOTS];
+  logic [3:0]         net_code_q [UPDATES];
+  logic [1:0]         held_code_q [SLOTS];
   logic [7:0]         update_high [UPDATES];
   logic [7:0]         update_mid [UPDATES];
   logic [3:0]         net_low [UPDATES][NET_BITS];
@@ -74,8 +98,10 @@ module rru_refcount (
 
   logic [UPDATES-1:0] next_valid;
   logic [7:0]         next_tag [UPDATES];
-  logic [UPDATES-1:0] same_d [UPDATES];
-  logic [UPDATES-1:0] same_q [UPDATES];
+  logic [UPDATES-1:0] next_same [UPDATES];
+  logic [UPDATES-1:0] next_first;
+  logic [3:0]         next_net_code [UPDATES];
+  logic [1:0]         next_held_code [SLOTS];
 
   logic [7:0]         alloc_high [SLOTS];
   logic [7:0]         alloc_mid [SLOTS];
@@ -172,18 +198,15 @@ module rru_refcount (
 
   assign stage_busy = (|inc_valid_q) | (|ret_valid_q) | (|walk_valid_q);
 
-  // order updates with increments first
+  // order staged tags with increments first
   for (genvar s = 0; s < SLOTS; s++) begin : order
-    assign update_valid[s]             = inc_valid_q[s];
-    assign update_valid[SLOTS + s]     = ret_valid_q[s];
-    assign update_valid[2 * SLOTS + s] = walk_valid_q[s];
-    assign update_tag[s]               = inc_tag_q[8*s +: 8];
-    assign update_tag[SLOTS + s]       = ret_tag_q[8*s +: 8];
-    assign update_tag[2 * SLOTS + s]   = walk_tag_q[8*s +: 8];
+    assign update_tag[s]             = inc_tag_q[8*s +: 8];
+    assign update_tag[SLOTS + s]     = ret_tag_q[8*s +: 8];
+    assign update_tag[2 * SLOTS + s] = walk_tag_q[8*s +: 8];
   end
 
-  // Compare the updates before the stage register, which takes the tag
-  // compares off the count update path of the next cycle.
+  // Compare and net the updates before the stage register, so that only the
+  // per-tag merge, the add and the saturation follow it.
   for (genvar s = 0; s < SLOTS; s++) begin : next_order
     assign next_valid[s]             = inc_valid_d[s];
     assign next_valid[SLOTS + s]     = ret_dec_valid[s];
@@ -196,24 +219,11 @@ module rru_refcount (
   for (genvar s = 0; s < UPDATES; s++) begin : update_pair
     for (genvar u = 0; u < UPDATES; u++) begin : other
       if (u == s) begin : self
-        assign same_d[s][u] = 1'b0;
-        assign same[s][u]   = update_valid[s];
+        assign next_same[s][u] = next_valid[s];
       end else if (u < s) begin : lower
-        assign same_d[s][u] = next_valid[s] & next_valid[u] & (next_tag[s] == next_tag[u]);
-        assign same[s][u]   = same_q[s][u];
+        assign next_same[s][u] = next_valid[s] & next_valid[u] & (next_tag[s] == next_tag[u]);
       end else begin : upper
-        assign same_d[s][u] = 1'b0;
-        assign same[s][u]   = same_q[u][s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < UPDATES; s++) begin
-      if (rst) begin
-        same_q[s] <= '0;
-      end else begin
-        same_q[s] <= same_d[s];
+        assign next_same[s][u] = next_same[u][s];
       end
     end
   end
@@ -221,41 +231,85 @@ module rru_refcount (
   // The first slot of each tag carries its net update, clipped to -4..4
   // since a count of 0 to 3 saturates beyond that. The code is two's
   // complement with bit 2 split off, so that +4 has a bit of its own.
+  // Every other slot carries a zero code.
   for (genvar s = 0; s < UPDATES; s++) begin : slot_net
-    logic [3:0] incs;
-    logic [4:0] decs;
-    logic signed [5:0] sum;
+    logic [UPDATES-1:0] later;
+    logic [11:0]        incs;
+    logic [11:0]        rets;
+    logic [11:0]        walks;
+    logic [11:0]        decs;
+    logic               negative;
+    logic               minus_three;
+    logic               minus_four;
+    logic               plus_two;
+    logic               plus_four;
+    logic [1:0]         low;
 
     if (s == 0) begin : head
-      assign first[s] = update_valid[s];
+      assign next_first[s] = next_valid[s];
     end else begin : rest
-      assign first[s] = update_valid[s] & ~(|same[s][s-1:0]);
+      assign next_first[s] = next_valid[s] & ~(|next_same[s][s-1:0]);
     end
 
+    for (genvar u = 0; u < UPDATES; u++) begin : match
+      assign later[u] = (u >= s) & next_same[s][u];
+    end
+
+    // count increments and decrements
+    assign incs  = add_counts(12'(count_three(later[2:0])), 12'(count_three(later[5:3])));
+    assign rets  = add_counts(12'(count_three(later[8:6])), 12'(count_three(later[11:9])));
+    assign walks = add_counts(12'(count_three(later[14:12])), 12'(count_three(later[17:15])));
+    assign decs  = add_counts(rets, walks);
+
+    // compare the counts at the code boundaries
     always_comb begin
-      incs = '0;
-      decs = '0;
-      for (int u = s; u < UPDATES; u++) begin
-        if (u < SLOTS) begin
-          incs = incs + 4'(same[s][u]);
-        end else begin
-          decs = decs + 5'(same[s][u]);
-        end
+      negative    = decs[6];
+      minus_three = decs[8];
+      minus_four  = decs[9];
+      for (int j = 0; j < 6; j++) begin
+        negative    = negative | (~incs[j] & decs[j]);
+        minus_three = minus_three | (~incs[j] & decs[j+2]);
+        minus_four  = minus_four | (~incs[j] & decs[j+3]);
       end
-      sum = 6'(incs) - 6'(decs);
-      if (sum >= 6'sd4) begin
-        net_code[s] = 4'b0100;
-      end else if (sum <= -6'sd4) begin
-        net_code[s] = 4'b1000;
-      end else if (sum < 0) begin
-        net_code[s] = {2'b10, sum[1:0]};
-      end else begin
-        net_code[s] = {2'b00, sum[1:0]};
+      plus_two  = 1'b0;
+      plus_four = 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        plus_two = plus_two | (incs[j+1] & ~decs[j]);
+      end
+      for (int j = 0; j < 3; j++) begin
+        plus_four = plus_four | (incs[j+3] & ~decs[j]);
       end
     end
+
+    // Bit 1 of the net update between -3 and 3 is set for -2, -1, 2 and 3.
+    assign low[0] = ^later;
+    assign low[1] = plus_two | (negative & ~minus_three);
+
+    assign next_net_code[s][3]   = next_first[s] & negative;
+    assign next_net_code[s][2]   = next_first[s] & plus_four;
+    assign next_net_code[s][1:0] = {2{next_first[s] & ~plus_four & ~minus_four}} & low;
 
     if (s < SLOTS) begin : held
-      assign held_code[s] = (incs > 4'd3) ? 2'd3 : incs[1:0];
+      assign next_held_code[s][1] = next_first[s] & incs[1];
+      assign next_held_code[s][0] = next_first[s] & ((incs[0] & ~incs[1]) | incs[2]);
+    end
+  end
+
+  // register the slot codes
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < UPDATES; s++) begin
+      if (rst) begin
+        net_code_q[s] <= '0;
+      end else begin
+        net_code_q[s] <= next_net_code[s];
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        held_code_q[s] <= '0;
+      end else begin
+        held_code_q[s] <= next_held_code[s];
+      end
     end
   end
 
@@ -267,11 +321,11 @@ module rru_refcount (
     end
     for (genvar v = 0; v < 4; v++) begin : low
       for (genvar k = 0; k < NET_BITS; k++) begin : net_bit
-        assign net_low[s][k][v] = first[s] & net_code[s][k] & (update_tag[s][1:0] == 2'(v));
+        assign net_low[s][k][v] = net_code_q[s][k] & (update_tag[s][1:0] == 2'(v));
       end
       if (s < SLOTS) begin : inc
         for (genvar k = 0; k < HELD_BITS; k++) begin : held_bit
-          assign held_low[s][k][v] = first[s] & held_code[s][k] & (update_tag[s][1:0] == 2'(v));
+          assign held_low[s][k][v] = held_code_q[s][k] & (update_tag[s][1:0] == 2'(v));
         end
       end
     end
