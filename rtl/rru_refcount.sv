@@ -55,6 +55,12 @@ module rru_refcount (
     return count;
   endfunction
 
+  function automatic logic count_odd(
+    input logic [5:0] count
+  );
+    return (count[0] & ~count[1]) | (count[2] & ~count[3]) | (count[4] & ~count[5]);
+  endfunction
+
   function automatic logic [11:0] add_counts(
     input logic [11:0] a,
     input logic [11:0] b
@@ -89,8 +95,12 @@ module rru_refcount (
   logic               walk_clk;
 
   logic [7:0]         update_tag [UPDATES];
-  logic [3:0]         net_code_q [UPDATES];
-  logic [1:0]         held_code_q [SLOTS];
+  logic [UPDATES-1:0] first_q;
+  logic [5:0]         incs_q [UPDATES];
+  logic [5:0]         rets_q [UPDATES];
+  logic [5:0]         walks_q [UPDATES];
+  logic [3:0]         net_code [UPDATES];
+  logic [1:0]         held_code [SLOTS];
   logic [7:0]         update_high [UPDATES];
   logic [7:0]         update_mid [UPDATES];
   logic [3:0]         net_low [UPDATES][NET_BITS];
@@ -100,8 +110,9 @@ module rru_refcount (
   logic [7:0]         next_tag [UPDATES];
   logic [UPDATES-1:0] next_same [UPDATES];
   logic [UPDATES-1:0] next_first;
-  logic [3:0]         next_net_code [UPDATES];
-  logic [1:0]         next_held_code [SLOTS];
+  logic [5:0]         next_incs [UPDATES];
+  logic [5:0]         next_rets [UPDATES];
+  logic [5:0]         next_walks [UPDATES];
 
   logic [7:0]         alloc_high [SLOTS];
   logic [7:0]         alloc_mid [SLOTS];
@@ -205,8 +216,9 @@ module rru_refcount (
     assign update_tag[2 * SLOTS + s] = walk_tag_q[8*s +: 8];
   end
 
-  // Compare and net the updates before the stage register, so that only the
-  // per-tag merge, the add and the saturation follow it.
+  // Compare and count the updates before the stage register, and net them
+  // after it. Netting ahead of the register as well left no slack on the
+  // retire and walk inputs.
   for (genvar s = 0; s < SLOTS; s++) begin : next_order
     assign next_valid[s]             = inc_valid_d[s];
     assign next_valid[SLOTS + s]     = ret_dec_valid[s];
@@ -228,22 +240,9 @@ module rru_refcount (
     end
   end
 
-  // The first slot of each tag carries its net update, clipped to -4..4
-  // since a count of 0 to 3 saturates beyond that. The code is two's
-  // complement with bit 2 split off, so that +4 has a bit of its own.
-  // Every other slot carries a zero code.
-  for (genvar s = 0; s < UPDATES; s++) begin : slot_net
+  // count each slot's later matches by kind
+  for (genvar s = 0; s < UPDATES; s++) begin : slot_count
     logic [UPDATES-1:0] later;
-    logic [11:0]        incs;
-    logic [11:0]        rets;
-    logic [11:0]        walks;
-    logic [11:0]        decs;
-    logic               negative;
-    logic               minus_three;
-    logic               minus_four;
-    logic               plus_two;
-    logic               plus_four;
-    logic [1:0]         low;
 
     if (s == 0) begin : head
       assign next_first[s] = next_valid[s];
@@ -255,11 +254,47 @@ module rru_refcount (
       assign later[u] = (u >= s) & next_same[s][u];
     end
 
-    // count increments and decrements
-    assign incs  = add_counts(12'(count_three(later[2:0])), 12'(count_three(later[5:3])));
-    assign rets  = add_counts(12'(count_three(later[8:6])), 12'(count_three(later[11:9])));
-    assign walks = add_counts(12'(count_three(later[14:12])), 12'(count_three(later[17:15])));
-    assign decs  = add_counts(rets, walks);
+    assign next_incs[s]  = 6'(add_counts(12'(count_three(later[2:0])), 12'(count_three(later[5:3]))));
+    assign next_rets[s]  = 6'(add_counts(12'(count_three(later[8:6])), 12'(count_three(later[11:9]))));
+    assign next_walks[s] = 6'(add_counts(12'(count_three(later[14:12])), 12'(count_three(later[17:15]))));
+  end
+
+  // register the first-slot flags and counts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_q <= '0;
+    end else begin
+      first_q <= next_first;
+    end
+    for (int s = 0; s < UPDATES; s++) begin
+      if (rst) begin
+        incs_q[s]  <= '0;
+        rets_q[s]  <= '0;
+        walks_q[s] <= '0;
+      end else begin
+        incs_q[s]  <= next_incs[s];
+        rets_q[s]  <= next_rets[s];
+        walks_q[s] <= next_walks[s];
+      end
+    end
+  end
+
+  // The first slot of each tag carries its net update, clipped to -4..4
+  // since a count of 0 to 3 saturates beyond that. The code is two's
+  // complement with bit 2 split off, so that +4 has a bit of its own.
+  // Every other slot carries a zero code.
+  for (genvar s = 0; s < UPDATES; s++) begin : slot_net
+    logic [11:0] incs;
+    logic [11:0] decs;
+    logic        negative;
+    logic        minus_three;
+    logic        minus_four;
+    logic        plus_two;
+    logic        plus_four;
+    logic [1:0]  low;
+
+    assign incs = 12'(incs_q[s]);
+    assign decs = add_counts(12'(rets_q[s]), 12'(walks_q[s]));
 
     // compare the counts at the code boundaries
     always_comb begin
@@ -282,34 +317,16 @@ module rru_refcount (
     end
 
     // Bit 1 of the net update between -3 and 3 is set for -2, -1, 2 and 3.
-    assign low[0] = ^later;
+    assign low[0] = count_odd(incs_q[s]) ^ count_odd(rets_q[s]) ^ count_odd(walks_q[s]);
     assign low[1] = plus_two | (negative & ~minus_three);
 
-    assign next_net_code[s][3]   = next_first[s] & negative;
-    assign next_net_code[s][2]   = next_first[s] & plus_four;
-    assign next_net_code[s][1:0] = {2{next_first[s] & ~plus_four & ~minus_four}} & low;
+    assign net_code[s][3]   = first_q[s] & negative;
+    assign net_code[s][2]   = first_q[s] & plus_four;
+    assign net_code[s][1:0] = {2{first_q[s] & ~plus_four & ~minus_four}} & low;
 
     if (s < SLOTS) begin : held
-      assign next_held_code[s][1] = next_first[s] & incs[1];
-      assign next_held_code[s][0] = next_first[s] & ((incs[0] & ~incs[1]) | incs[2]);
-    end
-  end
-
-  // register the slot codes
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < UPDATES; s++) begin
-      if (rst) begin
-        net_code_q[s] <= '0;
-      end else begin
-        net_code_q[s] <= next_net_code[s];
-      end
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      if (rst) begin
-        held_code_q[s] <= '0;
-      end else begin
-        held_code_q[s] <= next_held_code[s];
-      end
+      assign held_code[s][1] = first_q[s] & incs[1];
+      assign held_code[s][0] = first_q[s] & ((incs[0] & ~incs[1]) | incs[2]);
     end
   end
 
@@ -321,11 +338,11 @@ module rru_refcount (
     end
     for (genvar v = 0; v < 4; v++) begin : low
       for (genvar k = 0; k < NET_BITS; k++) begin : net_bit
-        assign net_low[s][k][v] = net_code_q[s][k] & (update_tag[s][1:0] == 2'(v));
+        assign net_low[s][k][v] = net_code[s][k] & (update_tag[s][1:0] == 2'(v));
       end
       if (s < SLOTS) begin : inc
         for (genvar k = 0; k < HELD_BITS; k++) begin : held_bit
-          assign held_low[s][k][v] = held_code_q[s][k] & (update_tag[s][1:0] == 2'(v));
+          assign held_low[s][k][v] = held_code[s][k] & (update_tag[s][1:0] == 2'(v));
         end
       end
     end
