@@ -110,12 +110,14 @@ is the reference when the two differ.
    * - Event
      - Timing
    * - Pin falls
-     - The reset takes effect two cycles of the domain's clock later
+     - The reset takes effect three ``core_clk`` cycles later in the core
+       domain and two ``fabric_clk`` cycles later in the fabric domain
    * - Pin held low
      - At least three cycles of the domain's clock, so that the domain is in
        reset before the pin rises
    * - Pin rises
-     - The reset ends two cycles of the domain's clock later
+     - The reset ends three ``core_clk`` cycles later in the core domain and
+       two ``fabric_clk`` cycles later in the fabric domain
    * - First core cycle out of reset
      - A retire or a recovery request on the pins is taken
    * - Second core cycle out of reset
