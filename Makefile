@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
-	check-placed xprop function early ci cts route finish eco views macro-liberty scan-flush \
+	check-placed xprop function early early-b0 ci cts route finish eco views macro-liberty scan-flush \
 	measure measure-cells picture signoff b0-copy b0-synth b0-function clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
@@ -73,6 +73,7 @@ eco: route
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_start.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_start.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
@@ -102,9 +103,11 @@ views: finish
 	cp constraints/shift.sdc $(VIEWS)/rru_shift.sdc
 
 # SRAM Liberty for power analysis, without the macro's own power
-macro-liberty:
+macro-liberty: $(VIEWS)/fakeram_32x46.lib
+
+$(VIEWS)/fakeram_32x46.lib: flow/macro_liberty.py
 	mkdir -p $(VIEWS)
-	python3 flow/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib $(VIEWS)/fakeram_32x46.lib
+	python3 flow/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib $@
 
 # Clock skew and insertion delay, one corner a session, and the cell mix
 CLOCK_DB ?= $(RESULTS)/6_final.odb
@@ -181,6 +184,10 @@ function: macro-liberty
 # Constraints and taps on the globally placed database
 early: macro-liberty
 	signoff run signoff/rru.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# Constraints of the B0 level on its synthesized netlist
+early-b0: b0-synth macro-liberty
+	signoff run signoff/rru_b0.toml --early build/b0/flow/results/asap7/rru/b0/1_2_yosys.v --out build/signoff/early_b0
 
 # Continuous integration
 ci:

@@ -4,12 +4,12 @@ design = "design.json"
 patience = 4
 
 # The flow variant whose layout is judged: base, eco after the timing ECO, or a
-# run's own variant folder. Every variant starts from base's synthesized netlist.
+# run's own variant folder, each with the synthesized netlist it was made from.
 [vars]
 variant = "base"
 
 [files]
-synth = "build/flow/results/asap7/rru/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/rru/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/rru/$variant/6_final.odb"
 gds = "build/flow/results/asap7/rru/$variant/6_final.gds"
 
