@@ -28,14 +28,26 @@ run_step() {
   report_step "$name" $?
 }
 
-# run the function checks beside the flow, which use 6 and 8 cores
-echo "ci: function checks and flow started side by side"
+# write the macro's power-free Liberty once, since both jobs below read it
+run_step macro-liberty make --no-print-directory macro-liberty
+
+# run the function checks and the B0 synthesis beside the flow
+echo "ci: function checks, B0 synthesis and flow started side by side"
 ( make --no-print-directory function > build/ci/function.log 2>&1; echo $? > build/ci/function.status ) &
 function_job=$!
-run_step global-place make --no-print-directory global-place
+( make --no-print-directory early-b0 > build/ci/early-b0.log 2>&1; echo $? > build/ci/early-b0.status ) &
+b0_job=$!
+
+# Place without the timing- and routability-driven modes, which take most of
+# the placer's 22 minutes and change nothing that the checks below judge. A
+# local run leaves this placement in build/, so place again after it.
+run_step global-place make --no-print-directory global-place GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 wait "$function_job"
 report_step function "$(cat build/ci/function.status 2>/dev/null)"
 grep -E "^(PASS|FAIL|OPEN)|^figures|^SIGNOFF" build/ci/function.log || true
+
+wait "$b0_job"
+report_step early-b0 "$(cat build/ci/early-b0.status 2>/dev/null)"
 
 # judge the placed design
 run_step check-placed make --no-print-directory check-placed PLACED=$placed
