@@ -262,6 +262,14 @@ and M9 carry power.
      - AHB slave, registers, bridge, reset synchronizers and scan ports, with
        west-edge pins on M4 and M6
 
+The counts hold three fifths of the cell area, far more than the east end of
+the middle band. Run 10 held each unit in a placement region of its own, in
+bands sized to the core's utilization. Every unit then lay in its band, but
+setup after resizing fell from -39 ps to below -1.6 ns, because the bands
+stretch the free picker and the control paths across the die. The placement is
+therefore left to the timing-driven placer, and ``flow/regions.tcl``, the
+script of that run, is not part of the flow.
+
 The fakeram_32x46 macro is 6.08 x 11.2 um with its 100 signal pins on M4 along the
 west edge and blockages on M1 to M4, so the 414-bit read bus and the 138-bit write
 bus cross the macros on M5 to M7. Read data has a whole cycle, so the distance

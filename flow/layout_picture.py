@@ -38,7 +38,9 @@ def read_def(path):
     units_per_micron = 1000.0
     die = None
     components = []
+    regions = []
     in_components = False
+    in_regions = False
     pending = ""
     for line in open(path):
         if line.startswith("UNITS DISTANCE MICRONS"):
@@ -46,6 +48,13 @@ def read_def(path):
         elif line.startswith("DIEAREA"):
             numbers = [float(value) for value in re.findall(r"-?\d+", line)]
             die = [value / units_per_micron for value in numbers[:4]]
+        elif line.startswith("REGIONS"):
+            in_regions = True
+        elif line.startswith("END REGIONS"):
+            in_regions = False
+        elif in_regions and line.strip().startswith("-"):
+            numbers = [float(value) for pair in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line) for value in pair]
+            regions.append([value / units_per_micron for value in numbers[:4]])
         elif line.startswith("COMPONENTS"):
             in_components = True
         elif line.startswith("END COMPONENTS"):
@@ -58,7 +67,7 @@ def read_def(path):
                     name, master, x, y, orient = place.groups()
                     components.append((name.replace("\\", ""), master, int(x) / units_per_micron, int(y) / units_per_micron, orient))
                 pending = ""
-    return die, components
+    return die, components, regions
 
 
 def main():
@@ -69,7 +78,7 @@ def main():
     # read sizes and placement
     print(f"layout_picture: reading {def_path}", flush=True)
     sizes = lef_sizes(lefs)
-    die, components = read_def(def_path)
+    die, components, regions = read_def(def_path)
     print(f"layout_picture: {len(components)} placed instances", flush=True)
 
     # draw one layer per unit
@@ -81,6 +90,10 @@ def main():
     macro_layer = layout.layer(60, 0)
     outline = layout.layer(70, 0)
     top.shapes(outline).insert(pya.DBox(*die))
+    region_layer = layout.layer(80, 0)
+    for x0, y0, x1, y1 in regions:
+        for edge in ((x0, y0, x1, y0), (x0, y1, x1, y1), (x0, y0, x0, y1), (x1, y0, x1, y1)):
+            top.shapes(region_layer).insert(pya.DBox(*edge).enlarged(0.3, 0.3))
     for name, master, x, y, orient in components:
         if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
@@ -116,6 +129,13 @@ def main():
         properties.frame_color = color
         properties.dither_pattern = 1 if layer == outline else 0
         view.insert_layer(view.end_layers(), properties)
+    # outline the unit regions
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{layout.get_info(region_layer).layer}/0@{index + 1}"
+    properties.frame_color = 0x000000
+    properties.fill_color = 0x000000
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_box(pya.DBox(*die).enlarged(2.0, 2.0))
     view.save_image(png_path, 800, 420)
