@@ -2,13 +2,13 @@ Runs
 ====
 
 Each run below decided something, and has a record of its own. Slack is the
-worst ``core_clk`` setup slack at the slow corner at the last stage reached:
-with placement parasitics and ideal clocks from ``make timing-place`` for runs 01
-to 04 and 07, and with global-route parasitics and the built tree for runs 05 and
-08, and after extraction from the routed layout for run 09. Hold is the worst
-hold slack at the fast corner there. The DRC column gives the detailed router's
-own marker count after its first pass, and after later passes where a run
-reached them.
+worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
+comes with placement parasitics and ideal clocks from ``make timing-place`` for
+runs 01 to 04, 07 and 11 and from the flow's resizing report for run 10, with
+global-route parasitics and the built tree for runs 05 and 08, and after
+extraction from the routed layout for run 09. Hold is the worst hold slack at
+the fast corner there. The DRC column gives the detailed router's own marker
+count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +103,12 @@ reached them.
      - 0
      - 41,092 (8,385 after the second)
      - 12,447, macros included
+   * - `10 <10-unit-regions.rst>`_
+     - Resizing after global placement in unit regions (four pairs of trials)
+     - 108,714
+     - -1,620.1 (regions, timing-driven, buffers dropped)
+     - -2,234.3
+     - not run
+     - not run
+     - not run
+     - not measured
