@@ -77,6 +77,7 @@ class CaseBuilder:
         self.stats = collections.Counter()
         self.lane_tags = set()
         self.lane_pairs = set()
+        self.alloc_walk_pairs = set()
         self.pin = 0
         self.last_lookup = [0] * LOOKUPS
         self.poisoned = set()
@@ -1589,6 +1590,63 @@ def retire_meets_walk(builder):
     builder.stats["retire_meets_walk"] += 1
 
 
+# An allocation that moves a shared tag meets the walk read of a squashed move of it.
+# The squashed move sits two groups past the request, so that rn_ready is already
+# high when the walk reads it and rename can look the source up in that cycle. The
+# two references left are released one retire apart, so that a count one short
+# frees the tag early.
+def alloc_meets_walk(builder):
+    source, squashed_dst, moved_dst = 27, 28, 29
+    avoid = (source, squashed_dst, moved_dst)
+    model = builder.model
+    for alloc_slot in range(SLOTS):
+        for walk_slot in range(SLOTS):
+            builder.drain()
+            builder.wait_ready()
+
+            # a surviving write of the tag, then a squashed move of it
+            squashed_move = filler_ops(walk_slot, avoid) + [
+                Op(squashed_dst, source=source, move=True)]
+            builder.allocate([[Op(source)], filler_ops(1, avoid), squashed_move])
+            kept, squashed = builder.rob[-3], builder.rob[-1]
+            tag = record_fields(kept.records[0])[2]
+            _, _, squashed_tag, _, squashed_flag = record_fields(squashed.records[walk_slot])
+            if squashed_flag != 1 or squashed_tag != tag:
+                raise RuntimeError(f"{builder.name}: the squashed move of tag {tag} was not eliminated")
+            builder.request(kept.group, 0, retire=False, alloc=False)
+
+            # idle until the walk reads the squashed group
+            for _ in range(20):
+                ahead = copy.deepcopy(model)
+                ahead.step(builder.idle_inputs())
+                if ahead.last_walk_read == squashed.group:
+                    break
+                builder.tick(request=False, retire=False, alloc=False)
+            else:
+                raise RuntimeError(f"{builder.name}: the walk never read group {squashed.group}")
+
+            # look the source up beside the read, and move it in the next cycle
+            move = filler_ops(alloc_slot, avoid) + [Op(moved_dst, source=source, move=True)]
+            builder.forced_plans.extend([ForcedOps(filler_ops(1, avoid) + [None] * (SLOTS - 1)),
+                                         ForcedOps(move + [None] * (SLOTS - len(move)))])
+            builder.tick(request=False, retire=False, alloc=True)
+            if model.last_walk_read != squashed.group:
+                raise RuntimeError(f"{builder.name}: the walk missed group {squashed.group}")
+            builder.tick(request=False, retire=False, alloc=True)
+            lanes = (alloc_slot, tag), (2 * SLOTS + walk_slot, tag)
+            if not all(lane in model.stage_lanes for lane in lanes) or model.count[tag] != 2:
+                raise RuntimeError(f"{builder.name}: allocation slot {alloc_slot} missed "
+                                   f"walk slot {walk_slot} on tag {tag}")
+            builder.alloc_walk_pairs.add((alloc_slot, walk_slot))
+
+            # release the two references one retire apart
+            builder.allocate([[Op(source)], [Op(moved_dst)]])
+            builder.drain()
+    builder.settle()
+    if len(builder.alloc_walk_pairs) == SLOTS * SLOTS:
+        builder.stats["alloc_meets_walk"] += 1
+
+
 def case_shared_tags(builder):
     builder.power_on()
     base = dict(alloc=0.95, retire=0.8, depth=(6, 24), request=0.035, reject=0.1,
@@ -1610,6 +1668,14 @@ def case_walk_bounds(builder):
     builder.ahb_block([("read", name) for name in CORE_REGISTERS])
 
 
+def case_alloc_walk(builder):
+    builder.power_on()
+    builder.set_policy(request=0.0, ops=(3, 6), move=0.5, inner=0.5, probe=True)
+    builder.run(60)
+    alloc_meets_walk(builder)
+    builder.ahb_block([("read", name) for name in CORE_REGISTERS])
+
+
 CASES = {
     "workload": (1, case_workload),
     "recovery": (2, case_recovery),
@@ -1626,6 +1692,7 @@ CASES = {
         move=0.6, registers=list(range(6))))),
     "shared_tags": (10, case_shared_tags),
     "walk_bounds": (11, case_walk_bounds),
+    "alloc_walk": (13, case_alloc_walk),
 }
 
 REQUIRED = {
@@ -1645,10 +1712,11 @@ REQUIRED = {
     "shared_tags": ["inner_moves", "eliminated", "share_refused", "accepted"],
     "walk_bounds": ["walk_bound_sweep", "inner_moves", "retire_meets_move",
                     "retire_meets_walk"],
+    "alloc_walk": ["alloc_meets_walk"],
 }
 
 
-LANE_COVERAGE = ["shared_tags", "walk_bounds"]
+LANE_COVERAGE = ["shared_tags", "walk_bounds", "alloc_walk"]
 
 
 def main():
@@ -1663,6 +1731,8 @@ def main():
     arguments = parser.parse_args()
 
     failed = False
+    counted = []
+    seen_pairs = set()
     for name, (seed, build) in CASES.items():
         if arguments.only and name not in arguments.only:
             continue
@@ -1694,9 +1764,22 @@ def main():
                 absent = [(a, b) for a in range(18) for b in range(a + 1, 18)
                           if (a, b) not in builder.lane_pairs]
                 print(f"{name}: lane pairs never seen {absent}")
+            counted.append(name)
+            seen_pairs |= builder.lane_pairs
+        if builder.alloc_walk_pairs:
+            reached = ", ".join(f"{a}/{w}" for a, w in sorted(builder.alloc_walk_pairs))
+            print(f"{name}: {len(builder.alloc_walk_pairs)} of {SLOTS * SLOTS} allocation "
+                  f"and walk slot pairs met on one tag: {reached}")
         if missing:
             print(f"{name}: missing coverage {missing}")
             failed = True
+
+    # lane pairs over every case that counts them
+    if counted:
+        pairs = sum(1 for a in range(18) for b in range(a + 1, 18))
+        crossed = sum(1 for a, b in seen_pairs if a < SLOTS and b >= 2 * SLOTS)
+        print(f"lane pairs with one tag over {', '.join(counted)}: {len(seen_pairs)} "
+              f"of {pairs}, allocation and walk {crossed} of {SLOTS * SLOTS}")
     sys.exit(1 if failed else 0)
 
 
