@@ -65,10 +65,19 @@ Runs
    * - ``walk_bounds``
      - Even and odd walk bounds in every group, and a retire meeting a move or a
        walk of one shared tag in all slot pairs
+   * - ``alloc_walk``
+     - An allocation that eliminates a move of a shared tag in the cycle after the
+       walk reads a squashed move of the same tag, so that the increment and the
+       decrement meet in the update stage, in all 36 pairs of allocation and walk
+       slots. The two references left are then released one retire apart
 
-The eleven runs take about 7 s of simulation together. On the RTL of commit
-01e1a9a the sign-off command measured 99.12% of lines and 99.12% of branches, and
-its mutant draw caught 28 of 30 over all modules and 19 of 20 in control logic.
+The twelve runs take about 7 s of simulation together (6.8 s in the bench check
+on commit 9cc7c93). The bench check takes at most twelve runs, so a new case has
+to join an existing run. On the RTL of commit 01e1a9a the sign-off command
+measured 99.12% of lines and 99.12% of branches, and its mutant draw caught 28 of
+30 over all modules and 19 of 20 in control logic. With ``alloc_walk`` added, its
+coverage check measured 99.15% of lines and 99.10% of branches on commit 9cc7c93,
+whose RTL is that of commit 8ebf6a3. The mutants were not drawn again there.
 
 Netlist and layout tests
 ------------------------
@@ -137,13 +146,20 @@ proof was not attempted.
      - Needs 512 accepted requests in one run, longer than the runs
 
 The B0 RTL leaves the same three survivors. The two mutants in the draw that
-reach the share flag through the staged increments (``rru_refcount.sv`` line
-314) are caught in both revisions by ``shared_tags`` and its B0 copy.
+reach the share flag through ``held``, the staged-increment term of the share
+flag in ``rru_refcount``, are caught in both revisions by ``shared_tags`` and its
+B0 copy.
 
 Of the 153 pairs of update lanes that can carry one tag in one cycle,
-``shared_tags`` and ``walk_bounds`` together cover 123. The 30 left are
-allocation-and-walk pairs, which need a move of a tag in the same cycle as the
-walk returns a squashed copy of it.
+``shared_tags``, ``walk_bounds`` and ``alloc_walk`` together cover all 153, and the
+generator prints the count. The first two leave 30 allocation-and-walk pairs,
+which need a move of a tag in the cycle after the walk reads a squashed copy of
+it. ``alloc_walk`` reaches all 36 allocation-and-walk pairs, and the generator
+stops when it misses one. A copy of the RTL in which the first-slot flags of the walk lanes
+ignore the allocation lanes fails ``alloc_walk``, which first sees the tag handed
+out on ``ft_tag`` one cycle early, and also fails ``workload``, ``collisions`` and
+``shared_tags``. Limited to walk slots 1, 2 and 4, whose allocation pairs no other
+counting run reaches, the same change fails only ``collisions`` and ``alloc_walk``.
 
 The bench reads the counters only when the core side is quiet, so the cycle in
 which an event is counted is not checked. The minimum reset pulse of three
