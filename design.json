@@ -33,7 +33,7 @@
     "plusargs": ["+test=workload", "+test=recovery", "+test=collisions", "+test=full_log",
                  "+test=reset_core", "+test=reset_fabric", "+test=registers",
                  "+test=random_requests", "+test=random_moves", "+test=shared_tags",
-                 "+test=walk_bounds", "+test=alloc_walk"]
+                 "+test=walk_bounds"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rru_model.py",

@@ -1655,6 +1655,7 @@ def case_shared_tags(builder):
         window = [(10 * phase + r) % REGISTERS for r in range(12)]
         builder.set_policy(registers=window, **base)
         builder.run(900)
+    alloc_meets_walk(builder)
     builder.ahb_block([("read", name) for name in CORE_REGISTERS])
 
 
@@ -1665,14 +1666,6 @@ def case_walk_bounds(builder):
     walk_bound_sweep(builder)
     retire_meets_move(builder)
     retire_meets_walk(builder)
-    builder.ahb_block([("read", name) for name in CORE_REGISTERS])
-
-
-def case_alloc_walk(builder):
-    builder.power_on()
-    builder.set_policy(request=0.0, ops=(3, 6), move=0.5, inner=0.5, probe=True)
-    builder.run(60)
-    alloc_meets_walk(builder)
     builder.ahb_block([("read", name) for name in CORE_REGISTERS])
 
 
@@ -1692,7 +1685,6 @@ CASES = {
         move=0.6, registers=list(range(6))))),
     "shared_tags": (10, case_shared_tags),
     "walk_bounds": (11, case_walk_bounds),
-    "alloc_walk": (13, case_alloc_walk),
 }
 
 REQUIRED = {
@@ -1709,14 +1701,14 @@ REQUIRED = {
                    "reset_in_handout"],
     "reset_fabric": ["behind_other", "behind_other_error"],
     "random_moves": ["share_zero", "share_refused"],
-    "shared_tags": ["inner_moves", "eliminated", "share_refused", "accepted"],
+    "shared_tags": ["inner_moves", "eliminated", "share_refused", "accepted",
+                    "alloc_meets_walk"],
     "walk_bounds": ["walk_bound_sweep", "inner_moves", "retire_meets_move",
                     "retire_meets_walk"],
-    "alloc_walk": ["alloc_meets_walk"],
 }
 
 
-LANE_COVERAGE = ["shared_tags", "walk_bounds", "alloc_walk"]
+LANE_COVERAGE = ["shared_tags", "walk_bounds"]
 
 
 def main():
