@@ -61,23 +61,23 @@ Runs
        registers
    * - ``shared_tags``
      - Long random traffic that passes every tag through every update lane, with
-       several updates of one tag in one cycle
+       several updates of one tag in one cycle. It ends with allocations that
+       eliminate a move of a shared tag in the cycle after the walk reads a
+       squashed move of the same tag, so that the increment and the decrement meet
+       in the update stage, in all 36 pairs of allocation and walk slots. The two
+       references left are then released one retire apart
    * - ``walk_bounds``
      - Even and odd walk bounds in every group, and a retire meeting a move or a
        walk of one shared tag in all slot pairs
-   * - ``alloc_walk``
-     - An allocation that eliminates a move of a shared tag in the cycle after the
-       walk reads a squashed move of the same tag, so that the increment and the
-       decrement meet in the update stage, in all 36 pairs of allocation and walk
-       slots. The two references left are then released one retire apart
 
-The twelve runs take about 7 s of simulation together (6.8 s in the bench check
-on commit 9cc7c93). The bench check takes at most twelve runs, so a new case has
-to join an existing run. On the RTL of commit 01e1a9a the sign-off command
-measured 99.12% of lines and 99.12% of branches, and its mutant draw caught 28 of
-30 over all modules and 19 of 20 in control logic. With ``alloc_walk`` added, its
-coverage check measured 99.15% of lines and 99.10% of branches on commit 9cc7c93,
-whose RTL is that of commit 8ebf6a3. The mutants were not drawn again there.
+The eleven runs take about 7 s of simulation together (6.9 s in the bench check
+on commit bdec84a). The bench check takes at most twelve runs, and the B0 bench
+already has twelve, so a new case has to join an existing run. On the RTL of
+commit 01e1a9a the sign-off command measured 99.12% of lines and 99.12% of
+branches, and its mutant draw caught 28 of 30 over all modules and 19 of 20 in
+control logic. On commit bdec84a, whose RTL is that of commit 8ebf6a3, its
+coverage check measured 99.15% of lines and 99.10% of branches. The mutants were
+not drawn again there.
 
 Netlist and layout tests
 ------------------------
@@ -151,15 +151,16 @@ flag in ``rru_refcount``, are caught in both revisions by ``shared_tags`` and it
 B0 copy.
 
 Of the 153 pairs of update lanes that can carry one tag in one cycle,
-``shared_tags``, ``walk_bounds`` and ``alloc_walk`` together cover all 153, and the
-generator prints the count. The first two leave 30 allocation-and-walk pairs,
+``shared_tags`` and ``walk_bounds`` together cover all 153, and the generator
+prints the count. Random traffic leaves 30 of the 36 allocation-and-walk pairs,
 which need a move of a tag in the cycle after the walk reads a squashed copy of
-it. ``alloc_walk`` reaches all 36 allocation-and-walk pairs, and the generator
-stops when it misses one. A copy of the RTL in which the first-slot flags of the walk lanes
-ignore the allocation lanes fails ``alloc_walk``, which first sees the tag handed
-out on ``ft_tag`` one cycle early, and also fails ``workload``, ``collisions`` and
-``shared_tags``. Limited to walk slots 1, 2 and 4, whose allocation pairs no other
-counting run reaches, the same change fails only ``collisions`` and ``alloc_walk``.
+it, and the sweep at the end of ``shared_tags`` reaches all 36. The generator
+stops when the sweep misses one. A copy of the RTL in which the first-slot flags
+of walk slots 1, 2 and 4 ignore the allocation lanes passed every run except
+``collisions`` before the sweep was added, and now also fails ``shared_tags`` in
+the sweep, which sees the tag handed out on ``ft_tag`` one cycle early. The same
+change on every walk slot already failed ``workload``, ``collisions`` and
+``shared_tags``.
 
 The bench reads the counters only when the core side is quiet, so the cycle in
 which an event is counted is not checked. The minimum reset pulse of three
