@@ -91,7 +91,9 @@ or run that shows it fixed. Test names are runs of the top-level testbench
      - serious
      - An M8 pair along the macro row, four M5 straps per rail over each macro,
        and a run-time macro Liberty without internal power
-     - The static IR run of the routed block, not run yet
+     - The static IR run of ``signoff run`` on run 09's routed block: 2.31% on
+       VDD and 2.66% on VSS, under 3% (estimates, since the macro has a
+       typical-only view)
    * - R11
      - A fabric reset pulse with acknowledge high lets the next access take the
        old acknowledge and old data
@@ -187,3 +189,50 @@ has a directed test in the case named.
      - Every case: the generator stops when ``rn_ready`` rises later than
        ``ceil(k/3) + 3`` cycles after an accepted request with fewer than 96
        live groups, and the testbench checks each marked bound
+
+Later changes
+-------------
+
+Two changes after the first full pass altered the architecture: the core reset
+now reaches each unit through a register of its own, and the reference counts'
+update stage registers match counts rather than pairwise compares. Both were
+reviewed in the same way, by a reviewer with only the requirements, the plan,
+the interface specification and the changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - Allocation and walk decrements of one tag in one stage cycle were driven
+       in few slot pairs, so 30 of the 153 update-lane pairs were never met.
+       After reset, slot 0 allocates tag 5 while a walk read returns tag 5 in
+       slot 0: the count must stay 1, and a walk lane that ignores the
+       allocation lanes in its first-slot flag frees tag 5 onto ``ft_tag`` two
+       cycles later
+     - moderate
+     - A directed sweep that meets an allocation and the walk read of a
+       squashed move of the same tag in every slot pair
+     - ``shared_tags``: all 36 slot pairs and 153 of 153 lane pairs, and the
+       generator stops on a missed pair
+   * - R22
+     - The seven core reset copies are top-level registers of no unit, so the
+       floorplan rules that name units do not place them. A copy left beside
+       the synchronizer would rebuild run 07's net from the west strip to 829
+       control endpoints
+     - moderate
+     - The placer puts each copy at the centre of its own unit's loads.
+       ``flow/regions.tcl`` puts each copy in its unit's region
+     - Placement of run 11: no path from a reset copy among the 97 failing
+       endpoints
+   * - R23
+     - The verification page names the surviving share-flag mutants by a line
+       of ``rru_refcount.sv`` that now holds other logic
+     - minor
+     - Name the staged-increment term (``held``) instead of a line
+     - The mutant run of the merged RTL (28 of 30 and 19 of 20)

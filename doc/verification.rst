@@ -75,9 +75,9 @@ on commit bdec84a). The bench check takes at most twelve runs, and the B0 bench
 already has twelve, so a new case has to join an existing run. On the RTL of
 commit 01e1a9a the sign-off command measured 99.12% of lines and 99.12% of
 branches, and its mutant draw caught 28 of 30 over all modules and 19 of 20 in
-control logic. On commit bdec84a, whose RTL is that of commit 8ebf6a3, its
-coverage check measured 99.15% of lines and 99.10% of branches. The mutants were
-not drawn again there.
+control logic. On commit 10e0a96, whose RTL is that of commit 8ebf6a3, it
+measured 99.15% of lines and 99.10% of branches, and its mutant draw caught 28
+of 30 and 19 of 20.
 
 Netlist and layout tests
 ------------------------

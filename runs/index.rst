@@ -112,3 +112,12 @@ count after its first pass, and after later passes where a run reached them.
      - not run
      - not run
      - not measured
+   * - `11 <11-reset-copies-and-count-stage.rst>`_
+     - Detailed placement of the RTL with reset copies and the new count stage
+     - 102,912
+     - -30.5
+     - -1.11
+     - not run
+     - not run
+     - not run
+     - 11,351

@@ -24,15 +24,23 @@ The design is **not signed off**. Run 09 took it through detailed routing,
 stopped after the router's second pass with 8,385 markers left, then filler,
 extraction, GDS, the timing views and a full `signoff run` in both modes. That
 run's failures are in `signoff/pending`; routing does not converge in this
-outline (runs/09).
+outline (runs/09). Since then the RTL has changed twice for timing found in
+run 07: the core reset reaches each unit through a register of its own, and the
+reference counts' update stage registers match counts (commits 30092dd and
+2156c02). The new RTL has 93,023 logic cells and placed at -30.5 ps of setup
+with ideal clocks, against run 09's -40.9 ps (runs/11), but has not been routed.
+Run 10 held each unit in a band region, which placed every unit where the
+plan's table puts it but lost more than 1.6 ns of setup, so the flow's placement
+is unchanged (runs/10). The layout figures below are run 09's, made with the
+RTL of commit 01e1a9a.
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
 | Full log replay | at most 32 cycles | 32 | bench `workload`, commit 5e6601a |
 | Recovery latency over ceil(k/3)+3 | at most 0 | 0 | bench, every recovery of every run |
-| Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 5e6601a |
-| Coverage | 90% of lines and branches | 99.12% and 99.12% | `signoff --only coverage`, commit 5e6601a |
-| Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 98,801 logic cells (108,714 with buffers, ties and macros), passing | run 08 synthesis, RTL of commit 01e1a9a, `signoff run --only size` |
+| Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 10e0a96 |
+| Coverage | 90% of lines and branches | 99.15% and 99.10% | `signoff --only coverage`, commit 10e0a96 |
+| Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 93,023 logic cells (102,912 with buffers and ties), passing; 98,801 for run 09's RTL | synthesis of run 11, RTL of commit 2156c02 with the reset copies, `signoff run --only size` |
 | Utilization | 48% at floorplan | 47.9% at floorplan, 51.25% routed | runs 08 and 09, `scripts/measure_cells.py` |
 | core_clk setup at SS | met after extraction | -81.5 ps, TNS -12.53 ns (flow's final report) | run 09, extracted |
 | Hold at FF | met after extraction | +4.7 ps (flow's final report) | run 09, extracted |
@@ -61,7 +69,10 @@ The test command is:
 It runs the sign-off checks that need no layout (lock, design, bench, coverage
 and mutants) beside the flow through global placement, then the placed-design
 check, the floorplan and scan check, `signoff run --early` on the placed database
-and the four-state reset simulation. It prints `N passed, N failed` last.
+and the four-state reset simulation. It prints `N passed, N failed` last. Its
+global placement runs without the timing- and routability-driven modes, which
+take most of the placer's 22 minutes and change nothing that these checks
+judge, so run `make place` again after a local `make ci`.
 
 | Command | What it does |
 | --- | --- |
