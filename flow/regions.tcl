@@ -110,14 +110,9 @@ foreach inst [$block getInsts] {
 # Sum the cell area of each unit
 set unit_area [dict create]
 set unit_insts [dict create]
-set free_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_placeable $master]} {
-    continue
-  }
-  if {![dict exists $unit_of $inst]} {
-    incr free_cells
     continue
   }
   set unit [dict get $unit_of $inst]
@@ -130,7 +125,6 @@ foreach inst [$block getInsts] {
 dict for {unit area} $unit_area {
   puts [format "regions: %-15s %6d cells %8.1f um2" $unit [llength [dict get $unit_insts $unit]] $area]
 }
-puts "regions: $free_cells cells left to the whole core"
 
 proc group_area {units} {
   upvar unit_area unit_area
