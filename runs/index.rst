@@ -113,11 +113,12 @@ count after its first pass, and after later passes where a run reached them.
      - not run
      - not measured
    * - `11 <11-reset-copies-and-count-stage.rst>`_
-     - Detailed placement of the RTL with reset copies and the new count stage
+     - Detailed placement of the RTL with reset copies and the new count stage,
+       at density 0.62 and 0.56
      - 102,912
-     - -30.5
-     - -1.11
+     - -30.5 / -46.6
+     - -1.11 / -3.71
      - not run
      - not run
      - not run
-     - 11,351
+     - 11,351 / 11,415

@@ -28,7 +28,9 @@ outline (runs/09). Since then the RTL has changed twice for timing found in
 run 07: the core reset reaches each unit through a register of its own, and the
 reference counts' update stage registers match counts (commits 30092dd and
 2156c02). The new RTL has 93,023 logic cells and placed at -30.5 ps of setup
-with ideal clocks, against run 09's -40.9 ps (runs/11), but has not been routed.
+with ideal clocks, against run 09's -40.9 ps. At density 0.56, where run 07 lost
+488 ps, it places at -46.6 ps with only port paths failing (runs/11). It has not
+been routed.
 Run 10 held each unit in a band region, which placed every unit where the
 plan's table puts it but lost more than 1.6 ns of setup, so the flow's placement
 is unchanged (runs/10). The layout figures below are run 09's, made with the
