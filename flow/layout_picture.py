@@ -122,20 +122,13 @@ def main():
         properties.dither_pattern = 0
         properties.name = name
         view.insert_layer(view.end_layers(), properties)
-    for layer, color in ((other, OTHER_COLOR), (macro_layer, MACRO_COLOR), (outline, 0x000000)):
+    for layer, color in ((other, OTHER_COLOR), (macro_layer, MACRO_COLOR), (outline, 0x000000), (region_layer, 0x000000)):
         properties = pya.LayerPropertiesNode()
         properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
         properties.fill_color = color
         properties.frame_color = color
         properties.dither_pattern = 1 if layer == outline else 0
         view.insert_layer(view.end_layers(), properties)
-    # outline the unit regions
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{layout.get_info(region_layer).layer}/0@{index + 1}"
-    properties.frame_color = 0x000000
-    properties.fill_color = 0x000000
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_box(pya.DBox(*die).enlarged(2.0, 2.0))
     view.save_image(png_path, 800, 420)
