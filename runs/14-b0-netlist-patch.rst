@@ -99,6 +99,13 @@ Not finished
   terms add about 12 logic levels, and two new nets drive 48 and 28 loads from
   an INVx1 and an OR2x2 without buffering. The new cells need buffering and
   sizing in the layout ECO.
+- The in-session readings above were taken after ``global_route
+  -start_incremental``. From then on, every net that is not routed again
+  carries only its pin load, so the launch clocks read early and both figures
+  are wrong. Read before the incremental route, the unrepaired patch gives
+  -1,043.0 ps of setup and +71.6 ps of hold on run 15's globally routed
+  ``base`` database (A0 as loaded: -5.4 ps and +10.0 ps). The -33.5 ps hold
+  figure below came from the same reading.
 - Hold read -33.5 ps in the ECO's session on ``r13``. On ``r12`` the same
   reading was -35.5 ps in session and +10 ps in a fresh session. A fresh
   reading on ``r13`` was not taken.

@@ -145,9 +145,9 @@ count after its first pass, and after later passes where a run reached them.
    * - `14 <14-b0-netlist-patch.rst>`_
      - B0 netlist patch and layout ECO through global routing
      - 91,885 (B0)
-     - -671 (global routes, in session)
+     - -671 (global routes, in session, misread; see the record)
      - not measured
-     - -33.5 (in session)
+     - -33.5 (in session, misread)
      - not measured
      - not run
      - 71 cells added
