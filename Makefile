@@ -129,14 +129,19 @@ b0: $(A0_DB) b0-synth
 	$(MAKE) --no-print-directory b0-layout
 	$(MAKE) --no-print-directory b0-route
 
-# New cells placed and globally routed, with the database's own netlist proved
-# against B0 and its macros and clock tree compared with A0's
+# New cells placed, buffered, sized and globally routed, with the database's
+# own netlist proved against B0 and its macros and clock tree compared with A0's
+# Repair of the new logic works on placement parasitics and aims above zero by
+# B0_SETUP_MARGIN (ps), since global-route parasitics time slower.
+B0_SETUP_MARGIN ?= 0
+
 b0-layout:
 	rm -rf $(B0_RESULTS)
 	mkdir -p $(B0_RESULTS)
 	cp $(A0_DB) $(B0_RESULTS)/6_0_start.odb
 	cp $(A0_DB:.odb=.sdc) $(B0_RESULTS)/6_0_start.sdc
-	$(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/eco/b0_layout.tcl RUN_LOG_NAME_STEM=6_0_b0 B0_PATCH=$(abspath $(B0_PATCH))
+	$(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/eco/b0_layout.tcl RUN_LOG_NAME_STEM=6_0_b0 B0_PATCH=$(abspath $(B0_PATCH)) \
+		B0_SETUP_MARGIN=$(B0_SETUP_MARGIN)
 	$(B0_PROVE) --check --a0 $(B0_RESULTS)/6_0_grt.v --work $(B0_PATCH_DIR)/check
 	$(MAKE) --no-print-directory b0-frozen B0_FINAL=$(B0_RESULTS)/6_0_grt.odb
 

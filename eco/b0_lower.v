@@ -33,6 +33,7 @@ module b0_lower (
   logic       request_flush;
   logic       request_later;
   logic       request_at_end;
+  (* keep *) logic ready;
   logic       lower;
 
   assign lower_left = request_word + ~replay_word;
@@ -41,7 +42,12 @@ module b0_lower (
   assign request_flush = &request_slot_q;
   assign request_later = ~room[5];
   assign request_at_end = (request_bank == end_bank_q) & (request_limit == end_limit_q) & (room == 6'd0);
-  assign lower = accept & ~request_flush & addressing_q & request_later & ~request_at_end;
+
+  // Every term of ready comes from registers, while accept arrives late in the
+  // cycle. Keeping ready as a net of its own stops the mapper from folding
+  // accept into the compares, so accept passes through the final gates alone.
+  assign ready = ~request_flush & addressing_q & request_later & ~request_at_end;
+  assign lower = accept & ready;
 
   // restart, and the batches_left mux ahead of A0's register inputs
   // Gates that AND the two inputs of A0's accept gate on their own pins take
