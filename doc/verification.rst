@@ -119,7 +119,10 @@ The B0 revision is checked by the same bench on a patched copy of the RTL
 (``make b0-function``). Six cases from the model with the B0 rule replace their
 A0 versions where the outcome differs, and ``b0_end_point`` drives requests that
 lower the end point twice in one replay, at the last batch and across the
-bank's word wrap. On the B0 RTL the sign-off command measured 99.12% of lines
+bank's word wrap. It also checks a request in the cycle that replay addresses
+its batch, which restarts, against one in the next batch, which lowers, with
+the end point at each place in its batch, and end points at group 95 and just
+past the wrap to group 0. On the B0 RTL the sign-off command measured 99.12% of lines
 and 99.13% of branches, with mutants at 28 of 30 and 19 of 20.
 
 Known weaknesses
