@@ -167,6 +167,7 @@ foreach line [split [read $handle] "\n"] {
     remove {
       set inst [find_object Inst [lindex $fields 1]]
       lappend removed [$inst getName]
+      set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
       odb::dbInst_destroy $inst
     }
   }
