@@ -122,8 +122,9 @@ lower the end point twice in one replay, at the last batch and across the
 bank's word wrap. It also checks a request in the cycle that replay addresses
 its batch, which restarts, against one in the next batch, which lowers, with
 the end point at each place in its batch, and end points at group 95 and just
-past the wrap to group 0. On the B0 RTL the sign-off command measured 99.12% of lines
-and 99.13% of branches, with mutants at 28 of 30 and 19 of 20.
+past the wrap to group 0. On the B0 RTL the sign-off command measured 99.15% of lines
+and 99.10% of branches, with mutants at 28 of 30 and 19 of 20 (``make b0-function``
+on the bench of run 17).
 
 Known weaknesses
 ----------------
