@@ -161,3 +161,22 @@ count after its first pass, and after later passes where a run reached them.
      - 0
      - 49,705 (13,424 after the second)
      - 11,714, macros included
+   * - `16 <16-pin-access-windows.rst>`_
+     - Three 25 um windows of run 15's global routes, first detailed-route pass
+     - 102,912 (run 15)
+     - not timed
+     - not timed
+     - not timed
+     - 0 (run 15)
+     - 814, 483 and 1,038 in windows A, B and C
+     - not measured
+   * - `17 <17-b0-restart-timing.rst>`_
+     - B0 layout ECO through global routing on run 15's database, three forms
+       of the lower decision
+     - 91,885 (B0)
+     - -507.7 (kept form; -298.6 for a form over the gate limit)
+     - not measured
+     - +72.9
+     - not measured
+     - not run
+     - 112 cells added, 89 with moved pins
