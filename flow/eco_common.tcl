@@ -18,19 +18,34 @@ proc eco_wire_size {net} {
 }
 
 # Legalize only the cells named in free
-# Every other placed cell is locked, so its routed nets stay as they are.
+# Every other placed cell is locked, so its routed nets stay as they are. A
+# fixed register that repair resized is freed for the legalization too, since
+# a wider master can break its neighbours' padding, and is fixed again after.
 proc eco_legalize {free} {
   set free_names {}
   foreach name $free { dict set free_names $name 1 }
   set locked {}
+  set fixed {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free_names [$inst getName]]} continue
+    set status [$inst getPlacementStatus]
+    if {[dict exists $free_names [$inst getName]]} {
+      if {$status in {FIXED FIRM}} {
+        $inst setPlacementStatus PLACED
+        lappend fixed $inst $status
+      }
+      continue
+    }
+    if {$status ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  puts "eco_legalize: [expr {[llength $fixed] / 2}] fixed cells resized, free to move"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach {inst status} $fixed {
+    $inst setPlacementStatus $status
   }
   check_placement -verbose
 }

@@ -5,9 +5,9 @@ Each run below decided something, and has a record of its own. Slack is the
 worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
-global-route parasitics and the built tree for runs 05, 08, 14 and 15, and after
-extraction from the routed layout for runs 09 and 12. Hold is the worst hold slack at
-the fast corner there. The DRC column gives the detailed router's own marker
+global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
+after extraction from the routed layout for runs 09, 12 and 18. Hold is the worst
+hold slack at the fast corner there (for run 18, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -180,3 +180,13 @@ count after its first pass, and after later passes where a run reached them.
      - not measured
      - not run
      - 112 cells added, 89 with moved pins
+   * - `18 <18-routed-to-convergence.rst>`_
+     - Run 15's layout routed with no marker left (nine passes), extraction,
+       GDS and a full ``signoff run``
+     - 102,912
+     - -91.7
+     - -21.54
+     - +5.9
+     - 0
+     - 49,705 (0 after the ninth)
+     - 11,009
