@@ -11,36 +11,31 @@ port on `fabric_clk` at 400 MHz.
 
 ![Routed rru, flops coloured by unit, macros in black](doc/placed.png)
 
-The picture is the routed layout of run 12 (RTL of commit 2156c02, flow of
-commit c80a50b, variant `r13`): flops of `rru_smap` blue, `rru_replay_merge`
+The picture is the routed layout of run 18 (RTL of commit 2156c02, flow of
+commit a260e83, variant `r15c`): flops of `rru_smap` blue, `rru_replay_merge`
 orange, `rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl` purple,
 registers and AHB slave pink and grey, other cells light grey. Hatched rows
-hold only filler. Its placement was still free. The flow has since fixed the
-count, share and map registers in tag slices under the north pins (run 13),
-which run 15 took through global routing and two passes of the router but not
-to a finished layout.
+hold only filler. The count, share and map registers stand in tag slices under
+the north pins, and the nine SRAMs in a row along the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. Run 12 took the RTL of commit 2156c02
-through a new clock tree, global routing that assigns layers by resistance, two
-passes of the detailed router (10,725 markers left), filler, extraction, GDS and
-a full `signoff run` in both modes. The clock tree now meets port skew and clock
-slew at TT, which failed in run 09, and output budgets now meet. Setup misses by
-71.4 ps at SS, hold by 12.8 ps on ten port paths, and routing, DRC, LVS and slew
-fail because the router was stopped with markers left. Every failing item is
-in `signoff/pending` with its figure. The router has not been run to
-convergence in this outline: its first pass left 47,379 markers at density
-0.56, against 41,092 at 0.62 in run 09 (runs/12).
-Run 13 then fixed the count, share and map registers in tag slices under the
-north pins, and placement setup rose from -46.6 ps to -16.0 ps on 8 endpoints.
-Run 15 took that placement through a clock tree whose early gates and leaves
-are now delayed towards the rest (skew 90.3 ps at SS against 115.9, hold met
-at the tree stage) and through global routing with more horizontal capacity,
-which ended with no overflow, setup -5.4 ps and hold +10.0 ps. Its first
-router pass left 49,705 markers and its second 13,424, and the run was stopped
-in the third, so it has no finished database (runs/15). The layout figures
-below are run 12's.
+The design is **not signed off**. Run 18 routed the tag-band placement of run
+15 until the detailed router stopped with no marker (nine passes), and a full
+`signoff run` followed. Its routing, DRC and LVS items are clean (those checks
+failed only on run 12's pending rows, which are now removed), and hold, clock
+slew, port skew, IR drop and the rest pass, except slack and electrical. Setup misses by 91.7 ps at SS on the
+request check into the speculative map, 8 output paths of `rn_lkp_share` miss
+their budget by up to 35.2 ps, and 330 pins exceed the 320 ps slew limit, with
+one over its capacitance limit. The timing ECO on that database repaired setup
+to -4.55 ps on the sign-off parasitics before routing again; its routing and
+sign-off are not finished (runs/18). Every failing item is in
+`signoff/pending` with its figure. B0's netlist patch is proved equal to the
+B0 RTL but misses setup by 507.7 ps on A0's global routes, and two faster forms
+of its decision break the limit of under 100 gates (runs/17). The detailed
+router's first pass leaves about 50,000 markers, mostly end-of-line keep-outs
+between the inputs of AO221 and AO32 cells, which the later passes clear
+(runs/16).
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -49,16 +44,16 @@ below are run 12's.
 | Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 10e0a96 |
 | Coverage | 90% of lines and branches | 99.15% and 99.10% | `signoff --only coverage`, commit 10e0a96 |
 | Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 93,023 logic cells (102,912 with buffers and ties), passing; 98,801 for run 09's RTL | synthesis of run 11, RTL of commit 2156c02 with the reset copies, `signoff run --only size` |
-| Utilization | 48% at floorplan | 47.9% at floorplan, 47.80% routed | run 08, and run 12 routed, `scripts/measure_cells.py` |
-| core_clk setup at SS | met after extraction | -71.4 ps, TNS -15.92 ns (flow's final report) | run 12, extracted |
-| Hold at FF | met after extraction | -10.3 ps (flow's final report) | run 12, extracted |
-| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 57.3 / 39.9 ps, fabric_clk 20.7 / 9.6 ps; SRAM clocks 326 to 349 ps at SS, against the flops' mean of 346 | run 12 routed database, extracted, `scripts/measure_clocks.py` |
-| SLVT share | at most 25% | 0% (LVT, with 23 RVT cells) | run 12 routed database, `scripts/measure_cells.py` |
-| Scan | 8 chains under 600 flops | 7 of 575 to 577, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh --odb`, run 09 (not run on run 12) |
-| Routing, DRC, LVS | sign-off clean | 10,331 router markers and 1,123 shorts; DRC fails 11 rules; LVS finds 561 shorts | run 12, `signoff run` |
-| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | setup -71.4 ps at SS in func, met at TT (+136.3 ps) and FF; output budgets met; hold -12.8 ps least, at TT; port skew and clock slew met | run 12, `signoff run` |
-| Power, IR drop | IR within 3% per rail, macros at 4 mW | 58.67 mW on the workload; IR 2.31% on VDD, 2.66% on VSS (estimates: the macro has a typical-only view) | run 12, `signoff run` |
-| B0 ECO size | at most 300 cells added or moved | 71 added and 100 with moved pins, none removed, no flop; proved equal to B0 over 4,936 endpoints; not yet routed in detail | run 14, on run 12's routed database |
+| Utilization | 48% at floorplan | 47.9% at floorplan, 47.88% routed | run 08, and run 18 routed, `scripts/measure_cells.py` |
+| core_clk setup at SS | met after extraction | -91.7 ps, TNS -20.94 ns (flow's final report) | run 18, extracted, commit a260e83 |
+| Hold at FF | met after extraction | +0.9 ps (flow's final report) | run 18, extracted |
+| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 74.9 / 47.1 ps, fabric_clk 17.7 / 7.8 ps; SRAM clocks 354 to 372 ps at SS, against the flops' mean of 367 | run 18 routed database, extracted, `scripts/measure_clocks.py` |
+| SLVT share | at most 25% | 0% (LVT, with 23 RVT cells) | run 18 routed database, `scripts/measure_cells.py` |
+| Scan | 8 chains under 600 flops | 7 of 581 to 583, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh --odb`, run 18 |
+| Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | run 18, `signoff run` |
+| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | setup -91.7 ps at SS in func (909 endpoints), met at TT (+133.2 ps) and FF; output setup -35.2 ps on 8 of 253; hold +5.9 ps least; port skew and clock slew met; 330 pins over the slew limit at SS, 1 over its capacitance limit | run 18, `signoff run` |
+| Power, IR drop | IR within 3% per rail, macros at 4 mW | 59.79 mW on the workload; IR 2.31% on VDD, 2.65% on VSS (estimates: the macro has a typical-only view) | run 18, `signoff run` |
+| B0 ECO size | at most 300 cells added or moved | 112 added (74 patch cells and 38 repair buffers) and 89 with moved pins, none removed, no flop; proved equal to B0 over 4,936 endpoints; setup through the new logic -507.7 ps; not yet routed in detail | run 17, on run 15's globally routed database |
 
 Open items are listed in `signoff/pending`, with their figures.
 
@@ -85,7 +80,7 @@ judge, so run `make place` again after a local `make ci`.
 
 | Command | What it does |
 | --- | --- |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The flow stages, into `build/flow`; `make route DETAILED_ROUTE_END_ITERATION=1` stops the router after its second pass, as in runs 09 and 12 |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The flow stages, into `build/flow`; the router took nine passes and 3 h 50 min at 8 threads in run 18, and `make route DETAILED_ROUTE_END_ITERATION=1` stops it after its second pass, as in runs 09 and 12 |
 | `make eco` | Timing ECO on the routed database, as the flow variant `eco` |
 | `make congestion-picture` | The global router's usage map, with the detailed router's markers once routed (`PICTURE_DB`, `PICTURE_PNG`) |
 | `make b0` | B0 from A0's routed database: B0 synthesis, the netlist patch and its proof (`make b0-patch`), the layout ECO (`make b0-layout`) and its detailed routing (`make b0-route`) |
