@@ -199,10 +199,37 @@ Barring AO221x1, AO221x2, AO32x1 and AO32x2 (``DONT_USE_CELLS``) acts on the
 cause. Scaled from windows A and B by the 2,664 AO221x1 and 2,861 AO32x1 of the
 block, the first pass would lose 4,000 to 6,000 markers and stay far above
 10,000, since that pass accepts violations by design. The gain is expected in
-the later passes. The estimate costs about 5,500 cells and 2.2% of cell area,
-and one gate delay on each path through a replaced cell.
+the later passes. Run 18 has since shown that the router clears the block's
+markers without the change, in nine passes, of which the second to fourth took
+2.5 hours, so the change would shorten routing rather than make it possible.
 
-Not tested: barring the cells in synthesis (which may pick other cells, such as
-AOI221 with an inverter), any block-level run of the change, its timing, and
-clock nets, which the windows routed as signals. The change needs a rebuild
-from synthesis, about 1.5 h to global routing and then the router's passes.
+A trial build of the block with the four masters added to ``DONT_USE_CELLS``
+(variant ``ao16``) ran from synthesis through global routing and its hold pass,
+at four threads where the committed flow pins eight, so its figures judge the
+change but are not the flow's own. It is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 15 (``r15c``)
+     - Trial ``ao16``
+   * - Synthesized cells, area
+     - 102,921, 10,918.6 um2
+     - 105,693, 11,061.6 um2 (1,134 AOI221x1 against 775)
+   * - Setup after placement
+     - -16.0 ps, TNS -0.07 ns
+     - -25.0 ps, TNS -0.52 ns
+   * - Global routing overflow, M2 usage
+     - 0, 61.7%
+     - 0, 63.4%
+   * - Setup and hold after the hold pass
+     - -5.4 ps, +10.0 ps
+     - +0.01 ps, +10.03 ps
+
+Its detailed routing was not run.
+
+Not tested: the routing of the trial build and the pin access of the cells
+that synthesis picks in their place (AOI221x1 among them), and clock nets, which
+the windows routed as signals. The change needs a rebuild from synthesis, about
+1.5 h to global routing and then the router's passes.
