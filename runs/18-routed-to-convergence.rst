@@ -133,7 +133,9 @@ Repair had sized up eight of the fixed share registers, which stayed fixed while
 their neighbours were locked, so the wider cells broke the padding. The ECO now
 frees a fixed cell that repair resized for its legalization and fixes it again
 after. With that, legalization passed and 1,135 nets went back to the router.
-That routing, and a sign-off run of its result, were not finished in this run.
+The router's first pass visits the whole die. After 10 minutes it stood at 30%
+with 4,614 markers and 33.4 GB, and the ECO was stopped there to free memory.
+Its routing, and a sign-off run of its result, were not finished.
 
 Not run: the views, and a rebuild of this layout by ``make signoff`` from a
 clean checkout.

@@ -28,8 +28,8 @@ slew, port skew, IR drop and the rest pass, except slack and electrical. Setup m
 request check into the speculative map, 8 output paths of `rn_lkp_share` miss
 their budget by up to 35.2 ps, and 330 pins exceed the 320 ps slew limit, with
 one over its capacitance limit. The timing ECO on that database repaired setup
-to -4.55 ps on the sign-off parasitics before routing again; its routing and
-sign-off are not finished (runs/18). Every failing item is in
+to -4.55 ps on the sign-off parasitics before routing again; its routing was
+stopped in the first pass and has no sign-off run (runs/18). Every failing item is in
 `signoff/pending` with its figure. B0's netlist patch is proved equal to the
 B0 RTL but misses setup by 507.7 ps on A0's global routes, and two faster forms
 of its decision break the limit of under 100 gates (runs/17). The detailed
