@@ -13,8 +13,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
-	check-placed xprop function early early-b0 ci cts route finish eco views macro-liberty scan-flush \
-	measure measure-cells picture congestion-picture signoff b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
+	check-placed xprop function early early-b0 ci cts route finish eco views views-b0 views-write macro-liberty scan-flush \
+	measure measure-cells picture congestion-picture signoff signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
 synth:
@@ -169,19 +169,38 @@ B0_FINAL ?= $(B0_RESULTS)/6_final.odb
 b0-frozen:
 	openroad -exit -no_init -no_splash -python eco/b0_frozen.py --start $(A0_DB) --final $(B0_FINAL)
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and an SDC for
+# each mode, of the variant's final database, into VIEWS_DIR as VIEWS_NAME.*
 # Each corner's timing view is written in a session of its own, since with both
 # corners loaded the fast view takes the slow corner's delays.
+VIEWS_DIR ?= $(VIEWS)
+VIEWS_NAME ?= rru
+
 views: finish
+	$(MAKE) --no-print-directory views-write
+
+# B0's views, from the final database of make b0
+views-b0:
+	$(MAKE) --no-print-directory views-write FLOW_VARIANT=b0 VIEWS_DIR=$(VIEWS)/b0 VIEWS_NAME=rru_b0
+
+# Views of a final database as it stands, without rebuilding it
+views-write:
+	rm -f $(RESULTS)/rru.lef $(RESULTS)/rru_slow.lib $(RESULTS)/rru_fast.lib $(RESULTS)/rru_func.sdc $(RESULTS)/rru_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/rru.gds
-	cp $(RESULTS)/rru.lef $(RESULTS)/rru_slow.lib $(RESULTS)/rru_fast.lib $(VIEWS)/
-	cp $(RESULTS)/6_final.v $(VIEWS)/rru.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/rru.spef
-	cp constraints/func.sdc $(VIEWS)/rru_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/rru_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_func \
+		VIEWS_MODE=func VIEWS_SDC=$(CURDIR)/constraints/func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_shift \
+		VIEWS_MODE=shift VIEWS_SDC=$(CURDIR)/constraints/shift.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEWS_NAME).gds
+	cp $(RESULTS)/rru.lef $(VIEWS_DIR)/$(VIEWS_NAME).lef
+	cp $(RESULTS)/rru_slow.lib $(VIEWS_DIR)/$(VIEWS_NAME)_slow.lib
+	cp $(RESULTS)/rru_fast.lib $(VIEWS_DIR)/$(VIEWS_NAME)_fast.lib
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(VIEWS_NAME).v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(VIEWS_NAME).spef
+	cp $(RESULTS)/rru_func.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc
+	cp $(RESULTS)/rru_shift.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc
 
 # SRAM Liberty for power analysis, without the macro's own power
 macro-liberty: $(VIEWS)/fakeram_32x46.lib
@@ -195,7 +214,7 @@ CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_SDC ?= $(RESULTS)/6_final.sdc
 CLOCK_SPEF ?= $(RESULTS)/6_final.spef
 CELL_DB ?= $(RESULTS)/6_final.odb
-MEASURE := build/measure
+MEASURE ?= build/measure
 
 measure-clocks-%:
 	openroad -exit -no_init -no_splash -threads 2 -python scripts/measure_clocks.py \
@@ -208,8 +227,10 @@ measure-cells:
 measure: measure-clocks-slow measure-clocks-fast measure-cells
 
 # Scan shift through every chain of the final netlist
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+
 scan-flush:
-	tests/scan/run.sh
+	tests/scan/run.sh --netlist $(SCAN_NETLIST)
 
 # Placement picture of the final database, flops coloured by unit
 PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
@@ -227,11 +248,37 @@ congestion-picture:
 	PROJECT_DIR=$(CURDIR) PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/congestion_picture.tcl
 
-# Full sign-off of rru, with the project's own scripts
+# Full sign-off of A0 and B0, each with its views and the project's own scripts
+# A0's verdict and its scan flush and measurements do not stop B0, since the
+# release goes on from the best routed database even when A0 is not signed off.
+# Each miss is recorded instead, and the target fails at the end unless both
+# verdicts are PASS and every script passed. A failed build stops it at once.
+SIGNOFF_MISSES := build/signoff/misses.txt
+
 signoff: views macro-liberty
-	$(MAKE) --no-print-directory scan-flush
-	$(MAKE) --no-print-directory measure
-	signoff run signoff/rru.toml --out build/signoff/rru
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_MISSES) build/signoff/rru/report.json build/signoff/rru_b0/report.json
+	$(MAKE) --no-print-directory scan-flush || echo "rru scan-flush" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory measure || echo "rru measure" >> $(SIGNOFF_MISSES)
+	signoff run signoff/rru.toml -D variant=$(FLOW_VARIANT) --out build/signoff/rru || true
+	$(MAKE) --no-print-directory b0
+	$(MAKE) --no-print-directory views-b0
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(VIEWS)/b0/rru_b0.v || echo "rru_b0 scan-flush" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory measure FLOW_VARIANT=b0 MEASURE=$(MEASURE)/b0 || echo "rru_b0 measure" >> $(SIGNOFF_MISSES)
+	signoff run signoff/rru_b0.toml --out build/signoff/rru_b0 || true
+	$(MAKE) --no-print-directory signoff-verdicts
+
+# Verdicts of both levels and the scripts that missed, failing unless all passed
+signoff-verdicts:
+	@status=0; \
+	for level in rru rru_b0; do \
+		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+			build/signoff/$$level/report.json 2> /dev/null || echo "no report"); \
+		echo "signoff: $$level $$verdict"; \
+		[ "$$verdict" = PASS ] || status=1; \
+	done; \
+	if [ -s $(SIGNOFF_MISSES) ]; then sed 's/^/signoff: failed /' $(SIGNOFF_MISSES); status=1; fi; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

@@ -169,7 +169,9 @@ Timing views
 ------------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views``.
+``build/views``. ``make views-b0`` writes the same views of the B0 layout into
+``build/views/b0``, with ``rru_b0`` in place of ``rru`` in each file name. The
+cell in every view is ``rru`` at both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +201,11 @@ the constraints' driving cells. You therefore give your own source latency at
 the clock pins and your own drivers at the inputs, and the block's insertion
 delay is counted once.
 
-The SDC files are the block's own constraints. They source the sign-off
-command's ``sdc.tcl`` to find the mean clock arrival at the registers, so they
-load only where that command is installed.
+The SDC files are written by the flow from the block's constraints of each
+mode, read on the final layout with its parasitics at both corners. Each port
+budget names the register nearest the mean clock arrival as its reference pin,
+so the files load without the sign-off command, but only with the netlist in
+the same folder.
 
 Port budgets
 ~~~~~~~~~~~~

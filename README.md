@@ -84,8 +84,9 @@ judge, so run `make place` again after a local `make ci`.
 | `make eco` | Timing ECO on the routed database, as the flow variant `eco` |
 | `make congestion-picture` | The global router's usage map, with the detailed router's markers once routed (`PICTURE_DB`, `PICTURE_PNG`) |
 | `make b0` | B0 from A0's routed database: B0 synthesis, the netlist patch and its proof (`make b0-patch`), the layout ECO (`make b0-layout`) and its detailed routing (`make b0-route`) |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, into `build/views` |
-| `make signoff` | The whole flow, the views, the scan flush, the measurements and `signoff run signoff/rru.toml` |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and an SDC for each mode, into `build/views` |
+| `make views-b0` | The same views of B0's final database, into `build/views/b0` as `rru_b0.*` |
+| `make signoff` | The whole flow, the views, the scan flush, the measurements and `signoff run` on `rru`, then the same for B0 on `rru_b0`; fails unless both verdicts are PASS and every script passed |
 | `make scan-flush` | Shifts a pattern through every chain of the final netlist at 100 MHz |
 | `make measure` | Clock skew and insertion delay at both corners, and the cell mix and utilization |
 | `make outline` | The die and core from the synthesized area, into `flow/outline.txt` |
