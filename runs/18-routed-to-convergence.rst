@@ -137,5 +137,10 @@ The router's first pass visits the whole die. After 10 minutes it stood at 30%
 with 4,614 markers and 33.4 GB, and the ECO was stopped there to free memory.
 Its routing, and a sign-off run of its result, were not finished.
 
-Not run: the views, and a rebuild of this layout by ``make signoff`` from a
-clean checkout.
+The hand-off views were written from this database with ``make views-write
+FLOW_VARIANT=r15c`` in 11 minutes: GDS, abstract LEF, Liberty at the slow and
+fast corners (one session each), netlist, SPEF and an SDC for each mode. Read on
+the final layout, the func constraints give -91.7 ps of setup and +5.9 ps of
+hold, as sign-off does, and the shift constraints +9.3 ps of hold.
+
+Not run: a rebuild of this layout by ``make signoff`` from a clean checkout.
