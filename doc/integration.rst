@@ -7,16 +7,14 @@ its abstract LEF and time it from its Liberty views, one for the slow corner and
 one for the fast corner. Signals inside the block route on M2 to M7, and M8 and
 M9 carry its power grid.
 
-The block is not signed off. The measured figures on this page come from run 09,
-which was made with the RTL of commit 01e1a9a and the flow of commit a7ed56b,
-unless a table names another source. The run's record ("Run 09: padding, SRAM
-clock buffers in the tree's hook, first full sign-off run") gives the failures
-in full. Detailed routing was stopped after its second pass, so the layout still
-has router markers, shorts and DRC errors, and setup is missed at the slow
-corner. Use the views of run 09 for floorplanning and timing budgets, not as a
-layout to tape out. Run 12 routed the current RTL the same way and was signed
-off in full, but its views were not written. The Status section gives its
-figures.
+The block is not signed off. Run 18 is the first layout that the detailed
+router finished with no marker, and its sign-off run found routing, DRC and LVS
+clean, with setup missed by 91.7 ps at the slow corner and some pins over the
+slew limit. Its views were written, and the Status section gives its figures.
+The measured figures in the other sections come from run 09, which was made
+with the RTL of commit 01e1a9a and the flow of commit a7ed56b, unless a table
+names another source. Use the views of run 18 for floorplanning and timing
+budgets, not as a layout to tape out.
 
 Pins
 ----
@@ -354,8 +352,9 @@ Revision B0
 B0 changes one recovery rule in ``rru_replay_ctrl`` as an ECO on the routed A0
 database. The ports, their widths and their timing budgets are those of A0, so
 you integrate B0 with the same pins, grid and constraints. The B0 patch has
-been placed and globally routed on run 12's database, but not yet routed in
-detail, so no B0 layout is finished.
+been placed and globally routed on run 15's database, where it misses setup by
+507.7 ps at the slow corner (run 17), but not yet routed in detail, so no B0
+layout is finished.
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +385,11 @@ gives the rule in full.
 Status
 ------
 
-Run 12 ended with the verdict "SIGNOFF FAIL rru (not signed off)". The figures
-that matter most to you are below, each from run 12 (RTL of commit 2156c02,
-flow of commit c80a50b, detailed routing stopped after two passes) unless the
-row names another source.
+Run 18 ended with the verdict "SIGNOFF FAIL rru (not signed off)". Its routing,
+DRC and LVS checks failed only on pending rows of an earlier run, and their own
+items are clean. The figures that matter most to you are below, each from run
+18 (RTL of commit 2156c02, flow of commit a260e83, variant ``r15c``, routed with
+no marker) unless the row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -399,31 +399,39 @@ row names another source.
      - Made by
    * - Die, core
      - 225.342 x 115.020 um, 221.022 x 110.700 um
-     - Outline fixed at RTL freeze, used by run 12
+     - Outline fixed at RTL freeze
    * - Logic cells at synthesis
      - 93,023 (102,912 with buffers and ties)
-     - Run 11's synthesis of the RTL of commit 2156c02, which run 12 reuses,
+     - Run 11's synthesis of the RTL of commit 2156c02, which run 18 reuses,
        ``signoff run --only size``
    * - Standard cells routed, utilization
-     - 103,972, 47.80% of the core with taps and macros
-     - Run 12, routed database
+     - 104,095, 47.88% of the core with taps and macros
+     - Run 18, routed database, ``make measure``
    * - Setup at SS, func
-     - -71.4 ps, TNS -15.92 ns, worst from ``u_rmap.dst_q[21]`` into
-       ``u_refcount``
-     - Run 12, ``signoff run``
-   * - Output setup, setup at TT and FF
-     - Met
-     - Run 12, ``signoff run``
+     - -91.7 ps, 909 endpoints, 21.54 ns in all, worst from
+       ``u_ctrl.request_group_q[0]`` into ``u_smap``
+     - Run 18, ``signoff run``
+   * - Output setup at SS, setup at TT and FF
+     - -35.2 ps on 8 of 253 outputs (``rn_lkp_share``); setup met at TT
+       (+133.2 ps) and FF
+     - Run 18, ``signoff run``
    * - Hold
-     - -12.8 ps at TT at the least, from ``rc_slot[1]``, 10 endpoints at FF
-     - Run 12, ``signoff run``
+     - Met, +5.9 ps at the least
+     - Run 18, ``signoff run``
    * - Port register skew and clock slew
-     - Met at every corner
-     - Run 12, ``signoff run``
+     - Met at every corner, clock slew 50.4 ps at TT
+     - Run 18, ``signoff run``
+   * - Slew and capacitance
+     - 330 pins over 320 ps at SS, worst 460.2 ps; 1 pin over its
+       capacitance limit
+     - Run 18, ``signoff run``
    * - Routing, DRC, LVS
-     - 10,331 router markers and 1,123 shorts, 11 DRC rules failed on 56 of
-       the die's 276 windows, 561 LVS shorts
-     - Run 12, ``signoff run``
+     - No router marker, short or open; no DRC rule failing on 56 of the
+       die's 276 windows; no LVS short or open
+     - Run 18, ``signoff run``
+   * - IR drop, VDD and VSS
+     - 2.31% and 2.65% (estimates: the macro has a typical-only view)
+     - Run 18, ``signoff run``
    * - Power on the workload at TT
-     - 58.67 mW
-     - Run 12, ``signoff run``
+     - 59.79 mW (an estimate, for the same reason)
+     - Run 18, ``signoff run``
