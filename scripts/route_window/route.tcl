@@ -4,7 +4,6 @@ set window_db $::env(WINDOW_DB)
 set out $::env(WINDOW_OUT)
 set end_iter [expr {[info exists ::env(END_ITER)] ? $::env(END_ITER) : 0}]
 set drt_args [expr {[info exists ::env(DRT_ARGS)] ? $::env(DRT_ARGS) : ""}]
-set m2_adjust [expr {[info exists ::env(M2_ADJUST)] ? $::env(M2_ADJUST) : 0.40}]
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 3}]
 read_db $window_db
@@ -15,14 +14,12 @@ if {[info exists ::env(PRE_TCL)] && $::env(PRE_TCL) ne ""} {
   source $::env(PRE_TCL)
 }
 
-# repeat the block's global routing settings
+# take the block's global routing settings, with M2's reduction if asked
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 $m2_adjust
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.10
+source [file join [file dirname [info script]] .. .. flow grt_pre.tcl]
+if {[info exists ::env(M2_ADJUST)]} {
+  set_global_routing_layer_adjustment M2 $::env(M2_ADJUST)
+}
 global_route -congestion_iterations 30 -verbose
 
 # route, stopping after the pass asked for

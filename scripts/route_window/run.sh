@@ -12,8 +12,14 @@ variant=${5:-}
 tag=${TAG:-$(basename "${variant:-base}" .tcl)}
 mkdir -p "$out"
 
-echo "route_window: cutting $name at $box"
-[ -s "$out/$name.odb" ] || openroad -exit -no_init -no_splash -python "$here/cut.py" --odb "$odb" --box $box --out "$out/$name.odb"
+# cut the window once, and refuse a name already cut at another box
+if [ -s "$out/$name.odb" ]; then
+  [ "$(cat "$out/$name.box" 2>/dev/null)" = "$box" ] || { echo "route_window: $name was cut at another box"; exit 1; }
+else
+  echo "route_window: cutting $name at $box"
+  openroad -exit -no_init -no_splash -python "$here/cut.py" --odb "$odb" --box $box --out "$out/$name.odb"
+  echo "$box" > "$out/$name.box"
+fi
 
 echo "route_window: routing $name ($tag), end iteration ${END_ITER:-0}"
 WINDOW_DB=$out/$name.odb WINDOW_OUT=$out/$name.$tag PRE_TCL=$variant \
