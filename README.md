@@ -55,7 +55,9 @@ between the inputs of AO221 and AO32 cells, which the later passes clear
 | Power, IR drop | IR within 3% per rail, macros at 4 mW | 59.79 mW on the workload; IR 2.31% on VDD, 2.65% on VSS (estimates: the macro has a typical-only view) | run 18, `signoff run` |
 | B0 ECO size | at most 300 cells added or moved | 112 added (74 patch cells and 38 repair buffers) and 89 with moved pins, none removed, no flop; proved equal to B0 over 4,936 endpoints; setup through the new logic -507.7 ps; not yet routed in detail | run 17, on run 15's globally routed database |
 
-Open items are listed in `signoff/pending`, with their figures.
+Every run 18 figure comes from the RTL of commit 2156c02 and the flow of commit
+a260e83, and run 17's from the ECO scripts of commit 36c181c. Open items are
+listed in `signoff/pending`, with their figures.
 
 ## Using the repository
 
