@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
-	check-placed xprop function early early-b0 ci cts route finish eco views views-b0 views-write macro-liberty scan-flush \
+	check-placed xprop function early early-b0 ci cts route finish eco eco-run views views-b0 views-write macro-liberty scan-flush \
 	measure measure-cells picture congestion-picture signoff signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
@@ -70,12 +70,21 @@ finish: route
 
 # Timing ECO on the finished database, as the flow variant eco
 # The ECO reads the sign-off command's own extraction of the layout, so that it
-# repairs the slew and slack that sign-off will judge.
+# repairs the slew and slack that sign-off will judge. Its final database is A0's.
+# It runs again only when the finished database differs from the one that it
+# started from (checksum in start.sha256), since its routing takes hours.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/rru/eco
 ECO_PARASITICS := build/signoff/eco_parasitics
 ORFS_ECO := $(ORFS) FLOW_VARIANT=eco
 
 eco: finish
+	@if [ -s $(ECO_RESULTS)/6_final.gds ] && sha256sum $(RESULTS)/6_final.odb | cmp -s - $(ECO_RESULTS)/start.sha256; then \
+		echo "eco: $(ECO_RESULTS) was made from this finished database"; \
+	else \
+		$(MAKE) --no-print-directory eco-run; \
+	fi
+
+eco-run:
 	signoff run signoff/rru.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_PARASITICS)
 	test -s $(ECO_PARASITICS)/parasitics/SS.spef
 	rm -rf $(ECO_RESULTS)
@@ -87,6 +96,7 @@ eco: finish
 		ECO_SPEF=$(abspath $(ECO_PARASITICS)/parasitics/SS.spef)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+	sha256sum $(RESULTS)/6_final.odb > $(ECO_RESULTS)/start.sha256
 
 # B0 revision: the patched copy, its synthesis and its function checks
 b0-copy:
@@ -100,7 +110,7 @@ b0-function: b0-copy macro-liberty
 
 # B0 netlist patch on the netlist of A0's routed database, proved against B0's
 # synthesis by ABC
-A0_DB ?= $(RESULTS)/6_final.odb
+A0_DB ?= $(ECO_RESULTS)/6_final.odb
 B0_SYNTH := build/b0/flow/results/asap7/rru/b0/1_2_yosys.v
 B0_PATCH_DIR := build/b0/patch
 A0_NETLIST := $(B0_PATCH_DIR)/a0.v
@@ -158,7 +168,7 @@ b0-route:
 
 # [frozen] except of the B0 sign-off from the start cells that the layout ECO
 # removed or moved, named after A0_RUN
-A0_RUN ?= $(FLOW_VARIANT)
+A0_RUN ?= eco
 
 b0-except:
 	python3 eco/b0_except.py --cells $(B0_RESULTS)/6_0_except.txt --run "$(A0_RUN)"
@@ -176,8 +186,8 @@ b0-frozen:
 VIEWS_DIR ?= $(VIEWS)
 VIEWS_NAME ?= rru
 
-views: finish
-	$(MAKE) --no-print-directory views-write
+views: eco
+	$(MAKE) --no-print-directory views-write FLOW_VARIANT=eco
 
 # B0's views, from the final database of make b0
 views-b0:
@@ -258,9 +268,9 @@ SIGNOFF_MISSES := build/signoff/misses.txt
 signoff: views macro-liberty
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_MISSES) build/signoff/rru/report.json build/signoff/rru_b0/report.json
-	$(MAKE) --no-print-directory scan-flush || echo "rru scan-flush" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory measure || echo "rru measure" >> $(SIGNOFF_MISSES)
-	signoff run signoff/rru.toml -D variant=$(FLOW_VARIANT) --out build/signoff/rru || true
+	$(MAKE) --no-print-directory scan-flush FLOW_VARIANT=eco || echo "rru scan-flush" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory measure FLOW_VARIANT=eco || echo "rru measure" >> $(SIGNOFF_MISSES)
+	signoff run signoff/rru.toml -D variant=eco --out build/signoff/rru || true
 	$(MAKE) --no-print-directory b0
 	$(MAKE) --no-print-directory views-b0
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(VIEWS)/b0/rru_b0.v || echo "rru_b0 scan-flush" >> $(SIGNOFF_MISSES)
