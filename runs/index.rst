@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12 and 18. Hold is the worst
-hold slack at the fast corner there (for run 18, the least over every corner). The DRC column gives the detailed router's own marker
+after extraction from the routed layout for runs 09, 12, 18 and 19. Hold is the worst
+hold slack at the fast corner there (for runs 18 and 19, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -190,3 +190,13 @@ count after its first pass, and after later passes where a run reached them.
      - 0
      - 49,705 (0 after the ninth)
      - 11,009
+   * - `19 <19-timing-eco-detours.rst>`_
+     - Timing ECO of run 18 routed with no marker left (seven passes), GDS and
+       a full ``signoff run``; B0 layout ECO on run 18's final database
+     - 102,912
+     - -314.4 (B0 new path: -558.9)
+     - -132.4
+     - +1.5
+     - not measured
+     - 14,582 (0 after the seventh)
+     - 11,033
