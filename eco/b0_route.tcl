@@ -32,6 +32,18 @@ set handle [open $::env(RESULTS_DIR)/6_0_touched.txt]
 set touched [split [string trim [read $handle]] "\n"]
 close $handle
 
+# Guides for the touched nets from a global route with the flow's own layers,
+# capacity reductions and arguments, as in the timing ECO
+# On a database whose other nets are routed it routes only the nets without
+# wires. The layout ECO's incremental routes serve its timing only: in the
+# timing ECO of run 19, such routes detoured the rerouted nets of the worst
+# path to two and a half times their length.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_b0_route.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+puts "b0_route: global routing done ([elapsed])"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_b0.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_b0.log -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
