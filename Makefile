@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
-	check-placed xprop function early early-b0 ci cts route finish eco eco-run views views-b0 views-write macro-liberty scan-flush \
+	check-placed xprop function early early-b0 ci cts route finish eco eco-run wire-growth views views-b0 views-write macro-liberty scan-flush \
 	measure measure-cells picture congestion-picture signoff signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
@@ -97,6 +97,11 @@ eco-run:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 	sha256sum $(RESULTS)/6_final.odb > $(ECO_RESULTS)/start.sha256
+
+# Routed nets that the ECO made over 1.5 times and 20 um longer; fails if any
+wire-growth:
+	openroad -exit -no_init -no_splash -threads 1 -python scripts/wire_growth.py \
+		--start $(ECO_RESULTS)/6_0_start.odb --final $(ECO_RESULTS)/6_final.odb
 
 # B0 revision: the patched copy, its synthesis and its function checks
 b0-copy:

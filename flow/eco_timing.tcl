@@ -54,7 +54,7 @@ eco_legalize $free
 set old_length {}
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} { dict set old_length [$net getName] [$wire length] }
+  if {$wire ne "NULL"} { dict set old_length [$net getName] [$wire getLength] }
 }
 set changed [eco_drop_changed_wires $before]
 puts "eco_timing: [llength $changed] nets to route again"
@@ -74,6 +74,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
 detailed_route {*}$route_args
 
 # Report the rerouted nets that grew most against their wires before the ECO
+# (getLength is the path length in DBU; dbWire length counts encoding entries)
 proc eco_report_growth {changed old_length} {
   set block [ord::get_db_block]
   set grown {}
@@ -83,7 +84,7 @@ proc eco_report_growth {changed old_length} {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     set old [dict get $old_length $name]
-    set new [[$net getWire] length]
+    set new [[$net getWire] getLength]
     lappend grown [list $name [expr {($new - $old) / 1000.0}] [expr {$old / 1000.0}] [expr {$new / 1000.0}]]
     if {$new > 1.5 * $old && $new - $old > 20000} { incr longer }
   }
