@@ -96,6 +96,7 @@ eco-run:
 		ECO_SPEF=$(abspath $(ECO_PARASITICS)/parasitics/SS.spef)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+	$(MAKE) --no-print-directory wire-growth || echo "eco: make wire-growth failed: rerouted nets detoured"
 	sha256sum $(RESULTS)/6_final.odb > $(ECO_RESULTS)/start.sha256
 
 # Routed nets that the ECO made over 1.5 times and 20 um longer; fails if any

@@ -36,8 +36,8 @@ close $handle
 # capacity reductions and arguments, as in the timing ECO
 # On a database whose other nets are routed it routes only the nets without
 # wires. The layout ECO's incremental routes serve its timing only: in the
-# timing ECO of run 19, such routes detoured the rerouted nets of the worst
-# path to two and a half times their length.
+# timing ECO of run 19, such routes left 62 rerouted nets over 1.5 times and
+# 20 um longer, and this route 33 in run 20.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_b0_route.rpt \

@@ -51,20 +51,16 @@ puts "eco_timing: [llength $free] cells new or resized"
 eco_legalize $free
 
 # Drop the wires of every net whose pins changed or moved
-set old_length {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { dict set old_length [$net getName] [$wire getLength] }
-}
 set changed [eco_drop_changed_wires $before]
 puts "eco_timing: [llength $changed] nets to route again"
 
 # Guides for the changed nets from a whole global route with the flow's own
 # layers, capacity reductions and arguments
 # An incremental global route in this session, started before repair, detoured
-# the rerouted nets: on run 19's worst path they grew from 76 to 197 um and from
-# 132 to 232 um, and setup fell from -91.7 to -310.0 ps. The detailed router
-# then routes only the nets without wires, around the others.
+# the rerouted nets: 62 grew over 1.5 times and 20 um longer in run 19, two of
+# them on its worst path (76 to 197 um and 132 to 232 um), and setup fell from
+# -91.7 to -314.4 ps. This route left 33 such nets in run 20. The detailed
+# router then routes only the nets without wires, around the others.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
@@ -73,28 +69,9 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
 
-# Report the rerouted nets that grew most against their wires before the ECO
-# (getLength is the path length in DBU; dbWire length counts encoding entries)
-proc eco_report_growth {changed old_length} {
-  set block [ord::get_db_block]
-  set grown {}
-  set longer 0
-  foreach name $changed {
-    if {![dict exists $old_length $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    set old [dict get $old_length $name]
-    set new [[$net getWire] getLength]
-    lappend grown [list $name [expr {($new - $old) / 1000.0}] [expr {$old / 1000.0}] [expr {$new / 1000.0}]]
-    if {$new > 1.5 * $old && $new - $old > 20000} { incr longer }
-  }
-  puts "eco_timing: $longer rerouted nets over 1.5 times and 20 um longer than before"
-  foreach item [lrange [lsort -real -decreasing -index 1 $grown] 0 9] {
-    lassign $item name delta old new
-    puts [format "eco_timing: %s %.1f um, was %.1f um" $name $new $old]
-  }
-}
-eco_report_growth $changed $old_length
+# The rerouted nets that grew are listed by make wire-growth, since dbWire's
+# path length is not readable in Tcl (getLength gives a pointer, and length
+# counts encoding entries).
 
 # Repair antennas on the rerouted nets
 # Each repair adds diodes, whose pins need another detailed route.
