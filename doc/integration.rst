@@ -11,10 +11,12 @@ The block is not signed off. Run 18 is the first layout that the detailed
 router finished with no marker, and its sign-off run found routing, DRC and LVS
 clean, with setup missed by 91.7 ps at the slow corner and some pins over the
 slew limit. Its views were written, and the Status section gives its figures.
-The measured figures in the other sections come from run 09, which was made
-with the RTL of commit 01e1a9a and the flow of commit a7ed56b, unless a table
-names another source. Use the views of run 18 for floorplanning and timing
-budgets, not as a layout to tape out.
+Run 20, the timing ECO of that layout, is what ``make signoff`` now signs off:
+it is clean in routing, DRC and LVS too, but misses setup by 109.4 ps (see
+Status). The measured figures in the other sections come from run 09, which was
+made with the RTL of commit 01e1a9a and the flow of commit a7ed56b, unless a
+table names another source. Use the views of run 18 for floorplanning and
+timing budgets, not as a layout to tape out.
 
 Pins
 ----
@@ -435,3 +437,28 @@ no marker) unless the row names another source.
    * - Power on the workload at TT
      - 59.79 mW (an estimate, for the same reason)
      - Run 18, ``signoff run``
+
+The timing ECO of run 18's layout (``make eco``) repairs on the sign-off
+parasitics and routes the changed nets again. Routing them again in this layout
+lengthened some of them, so its result is not better than run 18 in every
+class. Run 20 (ECO of commit 6b4060f, variant ``eco2``), read by ``signoff
+run``, differs from run 18 in these figures; routing, DRC, LVS, port skew and
+clock slew stay clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20
+   * - Setup at SS, func
+     - -109.4 ps, 904 endpoints, 22.62 ns in all, worst from
+       ``u_merge.stage_low_q[7][5]`` to the enable of ``u_smap.u_map_gate``;
+       met at TT and FF
+   * - Output setup at SS
+     - -20.4 ps on 2 of 253 outputs (``rn_lkp_share``)
+   * - Hold at FF
+     - -0.24 ps on one scan input (``u_rmap.map_q[1][5]``)
+   * - Slew and capacitance
+     - 136 pins over 320 ps at SS, worst 598.2 ps; none over capacitance
+   * - core_clk skew at the flops, SS / FF
+     - 75.9 / 47.7 ps (``make measure``)

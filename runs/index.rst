@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12, 18 and 19. Hold is the worst
-hold slack at the fast corner there (for runs 18 and 19, the least over every corner). The DRC column gives the detailed router's own marker
+after extraction from the routed layout for runs 09, 12 and 18 to 20. Hold is the worst
+hold slack at the fast corner there (for runs 18 to 20, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -199,4 +199,14 @@ count after its first pass, and after later passes where a run reached them.
      - +1.5
      - not measured
      - 14,582 (0 after the seventh)
+     - 11,033
+   * - `20 <20-timing-eco-global-route.rst>`_
+     - Timing ECO of run 18 with guides from a global route, routed with no
+       marker left (six passes), GDS and a full ``signoff run``
+     - 102,912
+     - -109.4
+     - -22.62
+     - -0.24
+     - 0 (the ECO's nets)
+     - 17,500 (0 after the sixth)
      - 11,033
