@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12 and 18 to 20. Hold is the worst
-hold slack at the fast corner there (for runs 18 to 20, the least over every corner). The DRC column gives the detailed router's own marker
+after extraction from the routed layout for runs 09, 12 and 18 to 21. Hold is the worst
+hold slack at the fast corner there (for runs 18 to 21, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -210,3 +210,13 @@ count after its first pass, and after later passes where a run reached them.
      - 0 (the ECO's nets)
      - 17,500 (0 after the sixth)
      - 11,033
+   * - `21 <21-clean-rebuild.rst>`_
+     - Run 18's layout rebuilt from a clean checkout by ``make finish``,
+       routed with no marker left (nine passes), and a full ``signoff run``
+     - 102,912
+     - -91.7
+     - -20.94
+     - +5.9
+     - 0
+     - 49,705 (0 after the ninth)
+     - 11,009
