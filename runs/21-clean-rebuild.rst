@@ -14,14 +14,14 @@ without ``--record``, since ``make signoff`` signs off the timing ECO's layout
 Stage times (the flow's own table)
 ----------------------------------
 
-Synthesis 3 min 46 s, floorplan 1 min 36 s, global placement 7 min 35 s,
+Synthesis 3 min 46 s, floorplan 1 min 36 s, global placement 7 min 53 s,
 resizing 2 min 21 s, detailed placement 2 min 56 s, clock tree 10 min 33 s,
 global route 14 min 3 s, detailed route 1 h 33 min 8 s (peak 33.4 GB), final
 report 6 min 44 s; 2 h 23 min 35 s in all. Run 18's detailed route of the same
-layout took 3 h 50 min on another machine.
+layout took 3 h 50 min (peak 32.7 GB).
 
 The detailed router's markers after each pass were 49,705, 13,424, 12,287,
-586, 65, 30, 19, 19 and 0: nine passes, as in run 18.
+586, 65, 30, 19, 19 and 0: nine passes, the same counts as run 18's.
 
 Flow's final report
 -------------------

@@ -38,9 +38,10 @@ layout, so `signoff/pending` holds run 20's items with their figures. B0's
 netlist patch is proved equal to the B0 RTL but misses setup by 507.7 ps on
 A0's global routes (558.9 ps from run 18's routed layout, runs/19), and two
 faster forms of its decision break the limit of under 100 gates (runs/17). B0
-has not been routed in detail. Run 21 rebuilt run 18's layout from a clean checkout with `make finish`
-(detailed routing 1 h 33 min at 8 threads) and `signoff run` gave run 18's
-figures again. The detailed router's first pass leaves about
+has not been routed in detail. Run 21 rebuilt run 18's layout from a clean
+checkout with `make finish` (detailed routing 1 h 33 min at 8 threads), and
+`signoff run` gave run 18's figures again. The detailed router's first pass
+leaves about
 50,000 markers, mostly end-of-line keep-outs between the inputs of AO221 and
 AO32 cells, which the later passes clear (runs/16).
 
