@@ -69,10 +69,11 @@ finish: route
 	$(ORFS) finish
 
 # Timing ECO on the finished database, as the flow variant eco
-# The ECO reads the sign-off command's own extraction of the layout, so that it
-# repairs the slew and slack that sign-off will judge. Its final database is A0's.
-# It runs again only when the finished database differs from the one that it
-# started from (checksum in start.sha256), since its routing takes hours.
+# The ECO swaps LVT cells for SLVT twins of the same footprint, so no wire
+# changes. It reads the sign-off command's own extraction of the layout, so
+# that it repairs the slack and slew that sign-off will judge. Its final
+# database is A0's. It runs again only when the finished database differs from
+# the one that it started from (checksum in start.sha256).
 ECO_RESULTS := $(WORK_HOME)/results/asap7/rru/eco
 ECO_PARASITICS := build/signoff/eco_parasitics
 ORFS_ECO := $(ORFS) FLOW_VARIANT=eco
@@ -84,19 +85,21 @@ eco: finish
 		$(MAKE) --no-print-directory eco-run; \
 	fi
 
-eco-run:
+eco-run: macro-liberty
 	signoff run signoff/rru.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_PARASITICS)
 	test -s $(ECO_PARASITICS)/parasitics/SS.spef
+	test -s $(ECO_PARASITICS)/parasitics/FF.spef
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_SPEF=$(abspath $(ECO_PARASITICS)/parasitics/SS.spef)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+		ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS)/parasitics/SS.spef) \
+		ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS)/parasitics/FF.spef)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
-	$(MAKE) --no-print-directory wire-growth || echo "eco: make wire-growth failed: rerouted nets detoured"
+	$(MAKE) --no-print-directory wire-growth
 	sha256sum $(RESULTS)/6_final.odb > $(ECO_RESULTS)/start.sha256
 
 # Routed nets that the ECO made over 1.5 times and 20 um longer; fails if any
@@ -121,7 +124,7 @@ B0_SYNTH := build/b0/flow/results/asap7/rru/b0/1_2_yosys.v
 B0_PATCH_DIR := build/b0/patch
 A0_NETLIST := $(B0_PATCH_DIR)/a0.v
 B0_PATCH := $(B0_PATCH_DIR)/patch.txt
-B0_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*) \
+B0_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib
 B0_PROVE = python3 eco/b0_patch.py --b0 $(B0_SYNTH) --liberty $(B0_LIBERTY)
 
@@ -249,7 +252,7 @@ scan-flush:
 	tests/scan/run.sh --netlist $(SCAN_NETLIST)
 
 # Placement picture of the final database, flops coloured by unit
-PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
+PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
 
 picture:
 	klayout -zz -rd def_file=$(RESULTS)/6_final.def -rd lef_files=$(PICTURE_LEFS) \

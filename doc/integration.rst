@@ -7,16 +7,15 @@ its abstract LEF and time it from its Liberty views, one for the slow corner and
 one for the fast corner. Signals inside the block route on M2 to M7, and M8 and
 M9 carry its power grid.
 
-The block is not signed off. Run 18 is the first layout that the detailed
-router finished with no marker, and its sign-off run found routing, DRC and LVS
-clean, with setup missed by 91.7 ps at the slow corner and some pins over the
-slew limit. Its views were written, and the Status section gives its figures.
-Run 20, the timing ECO of that layout, is what ``make signoff`` now signs off:
-it is clean in routing, DRC and LVS too, but misses setup by 109.4 ps (see
-Status). The measured figures in the other sections come from run 09, which was
-made with the RTL of commit 01e1a9a and the flow of commit a7ed56b, unless a
-table names another source. Use the views of run 18 for floorplanning and
-timing budgets, not as a layout to tape out.
+The block is not signed off. Run 22 is what ``make signoff`` now signs off:
+run 18's routed layout, rebuilt by run 21, after the threshold voltage ECO
+(``make eco``), which swaps LVT cells for SLVT twins of the same footprint and
+changes no wire. It is clean in routing, DRC and LVS, and meets setup and hold
+at every corner in both modes, but 182 pins exceed the slew limit and one its
+capacitance limit (see Status). The measured figures in the other sections
+come from run 09, which was made with the RTL of commit 01e1a9a and the flow of
+commit a7ed56b, unless a table names another source. Use the views of run 22
+for floorplanning and timing budgets, not as a layout to tape out.
 
 Pins
 ----
@@ -387,11 +386,11 @@ gives the rule in full.
 Status
 ------
 
-Run 18 ended with the verdict "SIGNOFF FAIL rru (not signed off)". Its routing,
-DRC and LVS checks failed only on pending rows of an earlier run, and their own
-items are clean. The figures that matter most to you are below, each from run
-18 (RTL of commit 2156c02, flow of commit a260e83, variant ``r15c``, routed with
-no marker) unless the row names another source.
+Run 22 ended with the verdict "SIGNOFF FAIL rru (not signed off)". Its slack
+check failed only on pending rows of earlier runs, under which nothing fails,
+and its electrical check on the slew and capacitance items below. The figures
+that matter most to you are from run 22 (RTL of commit 2156c02, flow of commit
+a260e83, variant ``eco``) unless the row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -404,61 +403,44 @@ no marker) unless the row names another source.
      - Outline fixed at RTL freeze
    * - Logic cells at synthesis
      - 93,023 (102,912 with buffers and ties)
-     - Run 11's synthesis of the RTL of commit 2156c02, which run 18 reuses,
-       ``signoff run --only size``
+     - Run 11's synthesis of the RTL of commit 2156c02, which runs 18 to 22
+       reuse, ``signoff run --only size``
    * - Standard cells routed, utilization
-     - 104,095, 47.88% of the core with taps and macros
-     - Run 18, routed database, ``make measure``
-   * - Setup at SS, func
-     - -91.7 ps, 909 endpoints, 21.54 ns in all, worst from
-       ``u_ctrl.request_group_q[0]`` into ``u_smap``
-     - Run 18, ``signoff run``
-   * - Output setup at SS, setup at TT and FF
-     - -35.2 ps on 8 of 253 outputs (``rn_lkp_share``); setup met at TT
-       (+133.2 ps) and FF
-     - Run 18, ``signoff run``
+     - 104,095, 47.88% of the core with taps and macros; 7,705 SLVT (7.4%),
+       23 RVT, the rest LVT
+     - Run 22, routed database, ``make measure``
+   * - Setup, func
+     - +5.5 ps at SS, +167.9 ps at TT, +248.8 ps at FF
+     - Run 22, ``signoff run``
+   * - Output setup at SS
+     - +16.5 ps (``rn_lkp_share``)
+     - Run 22, ``signoff run``
    * - Hold
-     - Met, +5.9 ps at the least
-     - Run 18, ``signoff run``
+     - Met, +1.1 ps at the least, on a scan input at FF
+     - Run 22, ``signoff run``
+   * - core_clk skew at the flops, SS / FF
+     - 74.9 / 47.2 ps
+     - Run 22, ``make measure``
    * - Port register skew and clock slew
      - Met at every corner, clock slew 50.4 ps at TT
-     - Run 18, ``signoff run``
+     - Run 22, ``signoff run``
    * - Slew and capacitance
-     - 330 pins over 320 ps at SS, worst 460.2 ps; 1 pin over its
-       capacitance limit
-     - Run 18, ``signoff run``
+     - 182 / 142 / 172 pins over 320 ps at SS / TT / FF, worst 462.6 ps, on
+       nets of the ``scan_en`` tree, the ``rn_lkp_idx[75]`` buffer and decode
+       selects; 1 pin over its capacitance limit (23.23 fF against 23.04 fF)
+     - Run 22, ``signoff run``
    * - Routing, DRC, LVS
-     - No router marker, short or open; no DRC rule failing on 56 of the
-       die's 276 windows; no LVS short or open
-     - Run 18, ``signoff run``
+     - No router marker, short or open; the deck's 258 rules clean; no LVS
+       short or open
+     - Run 22, ``signoff run``
    * - IR drop, VDD and VSS
      - 2.31% and 2.65% (estimates: the macro has a typical-only view)
-     - Run 18, ``signoff run``
+     - Run 22, ``signoff run``
    * - Power on the workload at TT
-     - 59.79 mW (an estimate, for the same reason)
-     - Run 18, ``signoff run``
+     - 60.16 mW (an estimate, for the same reason)
+     - Run 22, ``signoff run``
 
-The timing ECO of run 18's layout (``make eco``) repairs on the sign-off
-parasitics and routes the changed nets again. Routing them again in this layout
-lengthened some of them, so its result is not better than run 18 in every
-class. Run 20 (ECO of commit 6b4060f, variant ``eco2``), read by ``signoff
-run``, differs from run 18 in these figures; routing, DRC, LVS, port skew and
-clock slew stay clean:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Run 20
-   * - Setup at SS, func
-     - -109.4 ps, 904 endpoints, 22.62 ns in all, worst from
-       ``u_merge.stage_low_q[7][5]`` to the enable of ``u_smap.u_map_gate``;
-       met at TT and FF
-   * - Output setup at SS
-     - -20.4 ps on 2 of 253 outputs (``rn_lkp_share``)
-   * - Hold at FF
-     - -0.24 ps on one scan input (``u_rmap.map_q[1][5]``)
-   * - Slew and capacitance
-     - 136 pins over 320 ps at SS, worst 598.2 ps; none over capacitance
-   * - core_clk skew at the flops, SS / FF
-     - 75.9 / 47.7 ps (``make measure``)
+Before the ECO, run 21's layout missed setup by 91.7 ps at SS and output setup
+by 35.2 ps, with 330 pins over the slew limit. The views of ``make views``
+hold SLVT cells, so the GDS merge and any flat timing of the block need the
+SLVT cell library beside the LVT and RVT ones.

@@ -17,10 +17,11 @@ files=$(python3 -c 'import json, os, sys; print(" ".join(os.path.abspath(f) for 
 
 # synthesize with the A0 settings
 # The flow settings take their sources from the A0 design description, so the list is given on the command line.
+# The variant b0 loads SLVT for the layout ECO, and A0 was synthesized without it.
 echo "b0: synthesizing the copy into build/b0/flow with $threads threads"
 make --no-print-directory -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME=build/b0/flow FLOW_VARIANT=b0 \
-  VERILOG_FILES="$files" NUM_CORES="$threads" \
+  VERILOG_FILES="$files" NUM_CORES="$threads" ASAP7_USE_VT="LVT RVT" \
   build/b0/flow/results/asap7/rru/b0/1_2_yosys.v
 
 echo "b0: netlist in build/b0/flow/results/asap7/rru/b0/1_2_yosys.v"

@@ -17,7 +17,13 @@ export TEST_CONTROLS_FREE = 1
 # Libraries and corners
 # LVT comes first and gives the flops and clock buffers. RVT holds the port
 # driver of the constraints and the clock gate cell of the RTL.
+# The timing ECO swaps LVT cells on failing paths for their SLVT twins, so the
+# variants that start from its database load SLVT too. Repair never picks it.
+ifneq ($(filter eco b0,$(FLOW_VARIANT)),)
+export ASAP7_USE_VT = LVT RVT SLVT
+else
 export ASAP7_USE_VT = LVT RVT
+endif
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -33,7 +39,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
 # clock gate of the RTL, but mapping and repair use LVT alone, since ABC
 # otherwise maps most logic to RVT. The platform assigns this list after the
 # design settings, so it is overridden here. SDFH stays usable for sizing.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_ASAP7* ICG*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_ASAP7* ICG*$(if $(filter SLVT,$(ASAP7_USE_VT)), *_ASAP7_75t_SL)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -94,6 +100,15 @@ export RRU_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
+
+# Threshold voltage ECO
+# Paths are swapped up to 10 ps of setup slack, since sign-off read 3 port paths
+# at -1.9 ps that this session read as met (run 22). A cell is swapped to SLVT
+# only while each of its pins keeps the flow's hold margin at FF. The
+# specification allows SLVT on at most 25% of the cells.
+export ECO_VT_SETUP_MARGIN = 10
+export ECO_VT_HOLD_GUARD = $(HOLD_SLACK_MARGIN)
+export ECO_VT_SHARE_LIMIT = 25
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

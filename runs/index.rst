@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12 and 18 to 21. Hold is the worst
-hold slack at the fast corner there (for runs 18 to 21, the least over every corner). The DRC column gives the detailed router's own marker
+after extraction from the routed layout for runs 09, 12 and 18 to 22. Hold is the worst
+hold slack at the fast corner there (for runs 18 to 22, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -217,6 +217,17 @@ count after its first pass, and after later passes where a run reached them.
      - -91.7
      - -20.94
      - +5.9
+     - 0
+     - 49,705 (0 after the ninth)
+     - 11,009
+   * - `22 <22-threshold-voltage-eco.rst>`_
+     - Run 21's layout rebuilt by ``make finish``, then ``make eco``: 7,705
+       LVT cells swapped for SLVT twins with no wire changed, GDS and a full
+       ``signoff run``
+     - 102,912
+     - +5.5
+     - 0
+     - +1.1
      - 0
      - 49,705 (0 after the ninth)
      - 11,009

@@ -20,7 +20,7 @@ LIBERTY = [
     "asap7sc7p5t_SIMPLE_{flavor}_{process}_nldm_211120.lib.gz",
 ]
 PROCESS = {"slow": "SS", "fast": "FF"}
-FLAVORS = ["LVT", "RVT"]
+FLAVORS = ["LVT", "RVT", "SLVT"]
 MACRO_LIBERTY = "fakeram_32x46.lib"
 CLOCK_GATE_PREFIX = "ICG"
 KINDS = {"flops": "flops", "macros": "macros", "clock_gates": "clock gates"}

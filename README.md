@@ -11,9 +11,9 @@ port on `fabric_clk` at 400 MHz.
 
 ![Routed rru, flops coloured by unit, macros in black](doc/placed.png)
 
-The picture is the routed layout of run 20, the timing ECO of run 18's layout
-(RTL of commit 2156c02, flow of commit a260e83, ECO of commit 6b4060f, variant
-`eco2`): flops of `rru_smap` blue, `rru_replay_merge`
+The picture is the routed layout of run 22, the threshold voltage ECO of run
+21's layout (RTL of commit 2156c02, flow of commit a260e83, and the ECO
+script `flow/eco_vt.tcl` that landed with run 22's record, variant `eco`): flops of `rru_smap` blue, `rru_replay_merge`
 orange, `rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl` purple,
 registers and AHB slave pink and grey, other cells light grey. Hatched rows
 hold only filler. The count, share and map registers stand in tag slices under
@@ -21,29 +21,21 @@ the north pins, and the nine SRAMs in a row along the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. Run 18 routed the tag-band placement of run
-15 until the detailed router stopped with no marker (nine passes), and a full
-`signoff run` followed: routing, DRC and LVS are clean, and only slack and
-electrical fail. Setup misses by 91.7 ps at SS on the request check into the
-speculative map, 8 output paths of `rn_lkp_share` miss their budget by up to
-35.2 ps, 330 pins exceed the 320 ps slew limit and one its capacitance limit.
-The timing ECO (`make eco`) on that layout repaired setup to -4.55 ps on the
-sign-off parasitics, but routing the changed nets again lengthened some of
-them. In run 19 its incremental global route detoured 62 nets and setup fell to
--314.4 ps. In run 20 guides from a global route with the flow's settings left 33
-detoured nets: setup -109.4 ps, output setup -20.4 ps on 2 paths, hold -0.24 ps
-on one scan input, 136 pins over the slew limit and none over capacitance, with
-routing, DRC and LVS still clean. `make signoff` now signs off the ECO's
-layout, so `signoff/pending` holds run 20's items with their figures. B0's
-netlist patch is proved equal to the B0 RTL but misses setup by 507.7 ps on
-A0's global routes (558.9 ps from run 18's routed layout, runs/19), and two
-faster forms of its decision break the limit of under 100 gates (runs/17). B0
-has not been routed in detail. Run 21 rebuilt run 18's layout from a clean
-checkout with `make finish` (detailed routing 1 h 33 min at 8 threads), and
-`signoff run` gave run 18's figures again. The detailed router's first pass
-leaves about
-50,000 markers, mostly end-of-line keep-outs between the inputs of AO221 and
-AO32 cells, which the later passes clear (runs/16).
+The design is **not signed off**. A0's only misses are electrical: 182 pins
+over the 320 ps slew limit at SS and one over its capacitance limit. Run 18
+routed the tag-band placement of run 15 until the detailed router stopped with
+no marker, and run 21 rebuilt that layout from a clean checkout with the same
+figures (setup -91.7 ps at SS). The timing ECO (`make eco`, run 22) then swaps
+LVT cells on paths under 10 ps of setup slack for their SLVT twins, which have
+the same footprint and pins, so no wire changes. On that layout every setup,
+output and hold item passes at every corner in both modes (setup +5.5 ps at
+SS, hold +1.1 ps at FF), with 7.4% of the cells SLVT, and routing, DRC and LVS
+stay clean. The slew misses sit on 23 nets whose drivers are SLVT already, and
+need buffering and routing again, which detoured nets in the earlier ECOs of
+runs 19 and 20. `signoff/pending` lists them. B0's netlist patch is proved
+equal to the B0 RTL but misses setup by 507.7 ps on A0's global routes (558.9
+ps from run 18's routed layout, runs/19), and two faster forms of its decision
+break the limit of under 100 gates (runs/17). B0 has not been signed off.
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -52,20 +44,20 @@ AO32 cells, which the later passes clear (runs/16).
 | Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 10e0a96 |
 | Coverage | 90% of lines and branches | 99.15% and 99.10% | `signoff --only coverage`, commit 10e0a96 |
 | Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 93,023 logic cells (102,912 with buffers and ties), passing; 98,801 for run 09's RTL | synthesis of run 11, RTL of commit 2156c02 with the reset copies, `signoff run --only size` |
-| Utilization | 48% at floorplan | 47.9% at floorplan, 47.88% routed, 47.97% after the ECO | run 08, runs 18 and 20 routed, `scripts/measure_cells.py` |
-| core_clk setup at SS | met after extraction | -91.7 ps, TNS -20.94 ns (flow's final report); -109.4 ps, TNS -20.83 ns after the ECO | run 18, extracted, commit a260e83; run 20, ECO of commit 6b4060f |
-| Hold at FF | met after extraction | +0.9 ps (flow's final report); -0.2 ps after the ECO | runs 18 and 20, extracted |
-| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 74.9 / 47.1 ps (75.9 / 47.7 after the ECO), fabric_clk 17.7 / 7.8 ps; SRAM clocks 354 to 372 ps at SS, against the flops' mean of 367 | runs 18 and 20 routed databases, extracted, `scripts/measure_clocks.py` |
-| SLVT share | at most 25% | 0% (LVT, with 23 RVT cells) | run 18 routed database, `scripts/measure_cells.py` |
-| Scan | 8 chains under 600 flops | 7 of 581 to 583, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh`, runs 18 and 20 |
-| Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | runs 18 and 20, `signoff run` |
-| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 18: setup -91.7 ps at SS in func (909 endpoints), met at TT (+133.2 ps) and FF; output setup -35.2 ps on 8 of 253; hold +5.9 ps least; 330 pins over the slew limit at SS, 1 over its capacitance limit. Run 20 (ECO): setup -109.4 ps at SS (904 endpoints), met at TT and FF; output setup -20.4 ps on 2 of 253; hold -0.24 ps on 1 endpoint at FF; 136 pins over the slew limit at SS, none over capacitance. Port skew and clock slew met in both | runs 18 and 20, `signoff run` |
-| Power, IR drop | IR within 3% per rail, macros at 4 mW | 59.79 mW on the workload (59.84 mW after the ECO); IR 2.31% on VDD, 2.65% on VSS, passing again after the ECO (estimates: the macro has a typical-only view) | runs 18 and 20, `signoff run` |
+| Utilization | 48% at floorplan | 47.9% at floorplan, 47.88% routed and after the ECO | run 08, runs 18 and 22 routed, `scripts/measure_cells.py` |
+| core_clk setup at SS | met after extraction | +5.5 ps after the ECO (run 21's layout before it: -91.7 ps, TNS -20.94 ns) | run 22, `signoff run`, ECO of commit a260e83's layout |
+| Hold at FF | met after extraction | +1.1 ps after the ECO (+5.9 ps before it) | runs 21 and 22, `signoff run` |
+| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 74.9 / 47.2 ps, fabric_clk 17.7 / 7.8 ps; SRAM clocks 354 to 372 ps at SS, against the flops' mean of 367 | run 22 routed database, extracted, `scripts/measure_clocks.py` |
+| SLVT share | at most 25% | 7.4% of cells (7,705), 9.8% of cell area; 23 RVT cells | run 22 routed database, `scripts/measure_cells.py` |
+| Scan | 8 chains under 600 flops | 7 of 581 to 583, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh`, runs 18, 20 and 22 |
+| Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | runs 18, 21 and 22, `signoff run` |
+| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 22: setup +5.5 / +167.9 / +248.8 ps at SS / TT / FF, output setup +16.5 ps, hold +1.1 ps least; 182 / 142 / 172 pins over the slew limit at SS / TT / FF, worst 462.6 ps, and 1 over its capacitance limit (23.23 fF against 23.04 fF). Port skew and clock slew met in both. Run 21, before the ECO: setup -91.7 ps (909 endpoints), output -35.2 ps on 8, 330 slew pins | runs 21 and 22, `signoff run` |
+| Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.16 mW on the workload (59.79 mW before the ECO); IR 2.31% on VDD, 2.65% on VSS (estimates: the macro has a typical-only view) | runs 21 and 22, `signoff run` |
 | B0 ECO size | at most 300 cells added or moved | 112 added (74 patch cells and 38 repair buffers) and 89 with moved pins, none removed, no flop; proved equal to B0 over 4,936 endpoints; setup through the new logic -507.7 ps; not yet routed in detail | run 17, on run 15's globally routed database |
 
-Every run 18 figure comes from the RTL of commit 2156c02 and the flow of commit
-a260e83, run 20's from that layout and the timing ECO of commit 6b4060f, and run
-17's from the ECO scripts of commit 36c181c. Open items are
+Every run 18, 21 and 22 figure comes from the RTL of commit 2156c02 and the
+flow of commit a260e83, run 22's from that layout and the ECO that its record
+names, and run 17's from the ECO scripts of commit 36c181c. Open items are
 listed in `signoff/pending`, with their figures.
 
 ## Using the repository
@@ -92,8 +84,8 @@ judge, so run `make place` again after a local `make ci`.
 | Command | What it does |
 | --- | --- |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The flow stages, into `build/flow`; the router took nine passes and 3 h 50 min at 8 threads in run 18, and `make route DETAILED_ROUTE_END_ITERATION=1` stops it after its second pass, as in runs 09 and 12 |
-| `make eco` | Timing ECO on the routed database, as the flow variant `eco`, whose final database is A0's for the views, `make signoff` and `make b0`; it runs again only when the finished database differs from the one it started from, and ends with `make wire-growth` |
-| `make wire-growth` | Lists the routed nets that the ECO made over 1.5 times and 20 um longer, and fails if there are any |
+| `make eco` | Threshold voltage ECO on the routed database (LVT to SLVT, no wire changed), as the flow variant `eco`, whose final database is A0's for the views, `make signoff` and `make b0`; it runs again only when the finished database differs from the one it started from, and ends with `make wire-growth` |
+| `make wire-growth` | Lists the routed nets that the ECO made over 1.5 times and 20 um longer, and fails if there are any (none in run 22) |
 | `make congestion-picture` | The global router's usage map, with the detailed router's markers once routed (`PICTURE_DB`, `PICTURE_PNG`) |
 | `make b0` | B0 from A0's routed database: B0 synthesis, the netlist patch and its proof (`make b0-patch`), the layout ECO (`make b0-layout`) and its detailed routing (`make b0-route`) |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and an SDC for each mode of the ECO's final database, into `build/views` |
