@@ -352,10 +352,11 @@ Revision B0
 
 B0 changes one recovery rule in ``rru_replay_ctrl`` as an ECO on the routed A0
 database. The ports, their widths and their timing budgets are those of A0, so
-you integrate B0 with the same pins, grid and constraints. The B0 patch has
-been placed and globally routed on run 15's database, where it misses setup by
-507.7 ps at the slow corner (run 17), but not yet routed in detail, so no B0
-layout is finished.
+you integrate B0 with the same pins, grid and constraints. Run 23 routed
+B0 on run 22's database with no router marker, and its sign-off found every
+frozen item as in A0. B0 misses setup by 571.1 ps at the slow corner and 82.7
+ps at the typical one, on the path through its new decision into the
+speculative map, so it is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -63,7 +63,11 @@ Sign-off
     SIGNOFF FAIL rru (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The slack check fails only on the four pending rows of runs 18 and 20, under
-which nothing fails any more. Every setup, output and hold item passes.
+which nothing fails any more. Every setup, output and hold item passes. With
+those rows removed and the slew and capacitance rows below added,
+``signoff run ... -D variant=eco --only slack,electrical`` gave ``PASS slack
+36 of 36 items passed`` and ``OPEN electrical``. The full run was not repeated
+with the new list.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +120,15 @@ the repository) put the flow's 212 pins at SS on 23 nets. Two are nets of the
 ``rn_lkp_idx[75]`` (30 pins, 113 loads), and most others are decode selects
 of 15 to 18 loads. The capacitance pin's driver, an AOI21x1, was kept for hold,
 and its SLVT twin has the same 23.04 fF limit. These need buffering or a
-larger size, and so routing of the changed nets again. That was not tried on
-this layout.
+larger size, and so routing of the changed nets again.
+
+A trial on a copy of this ECO's database, with a session script that is not in
+the repository, held every other net and cell ``dont_touch`` and ran
+``repair_design`` on the 23 nets alone. It inserted 9 buffers, and 18 nets lost
+their wires, for 1,292 um of new global route with no overflow. Before routing,
+one pin (``_134995_/A3``, 386.7 ps) stayed over the slew limit, and
+``repair_design`` left the capacitance pin as it was. The trial was not routed
+in detail, so its slack is not known.
 
 ``measure_clocks.py`` read only LVT and RVT Liberty before this run, and on
 the ECO's database it missed the 1,171 SLVT flops (2,898 flops traced). It

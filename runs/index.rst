@@ -231,3 +231,13 @@ count after its first pass, and after later passes where a run reached them.
      - 0
      - 49,705 (0 after the ninth)
      - 11,009
+   * - `23 <23-b0-routed.rst>`_
+     - B0 layout ECO on run 22's database, routed with no marker left (five
+       passes), GDS and a full ``signoff run`` on ``rru_b0``
+     - 102,277 (B0)
+     - -571.1
+     - -235.5
+     - +1.8
+     - 0
+     - 1,528 (0 after the fifth)
+     - 11,025

@@ -32,10 +32,12 @@ output and hold item passes at every corner in both modes (setup +5.5 ps at
 SS, hold +1.1 ps at FF), with 7.4% of the cells SLVT, and routing, DRC and LVS
 stay clean. The slew misses sit on 23 nets whose drivers are SLVT already, and
 need buffering and routing again, which detoured nets in the earlier ECOs of
-runs 19 and 20. `signoff/pending` lists them. B0's netlist patch is proved
-equal to the B0 RTL but misses setup by 507.7 ps on A0's global routes (558.9
-ps from run 18's routed layout, runs/19), and two faster forms of its decision
-break the limit of under 100 gates (runs/17). B0 has not been signed off.
+runs 19 and 20. `signoff/pending` lists them. B0 (run 23) was routed in detail on run
+22's database for the first time, with no router marker and every frozen item
+as in A0. Its netlist is proved equal to the B0 RTL and it adds 114 cells, but
+its new decision misses setup by 571.1 ps at SS and 82.7 ps at TT, and it keeps
+A0's slew and capacitance pins. Two faster forms of that decision break the
+limit of under 100 gates (runs/17). Neither revision is signed off.
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -53,11 +55,12 @@ break the limit of under 100 gates (runs/17). B0 has not been signed off.
 | Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | runs 18, 21 and 22, `signoff run` |
 | Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 22: setup +5.5 / +167.9 / +248.8 ps at SS / TT / FF, output setup +16.5 ps, hold +1.1 ps least; 182 / 142 / 172 pins over the slew limit at SS / TT / FF, worst 462.6 ps, and 1 over its capacitance limit (23.23 fF against 23.04 fF). Port skew and clock slew met in both. Run 21, before the ECO: setup -91.7 ps (909 endpoints), output -35.2 ps on 8, 330 slew pins | runs 21 and 22, `signoff run` |
 | Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.16 mW on the workload (59.79 mW before the ECO); IR 2.31% on VDD, 2.65% on VSS (estimates: the macro has a typical-only view) | runs 21 and 22, `signoff run` |
-| B0 ECO size | at most 300 cells added or moved | 112 added (74 patch cells and 38 repair buffers) and 89 with moved pins, none removed, no flop; proved equal to B0 over 4,936 endpoints; setup through the new logic -507.7 ps; not yet routed in detail | run 17, on run 15's globally routed database |
+| B0 ECO size | at most 300 cells added or moved | 114 added (74 patch cells and 40 repair buffers), none moved or removed, no flop; 89 start cells with moved pins; proved equal to B0 over 4,936 endpoints; routed with no marker | run 23, on run 22's database, `signoff run` (`eco_cells`, `frozen`) |
+| B0 timing in sign-off | as A0 | setup -571.1 ps at SS (509 endpoints) and -82.7 ps at TT through the new decision, met at FF; hold +1.8 ps; A0's slew and capacitance pins | run 23, `signoff run signoff/rru_b0.toml` |
 
 Every run 18, 21 and 22 figure comes from the RTL of commit 2156c02 and the
 flow of commit a260e83, run 22's from that layout and the ECO that its record
-names, and run 17's from the ECO scripts of commit 36c181c. Open items are
+names, and run 23's from that database and the ECO scripts of commit 5ce80c3. Open items are
 listed in `signoff/pending`, with their figures.
 
 ## Using the repository
