@@ -4,7 +4,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Add the SLVT abstracts
 # An SLVT cell has its LVT twin's footprint, pins and obstructions and differs
