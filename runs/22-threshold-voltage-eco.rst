@@ -8,7 +8,7 @@ What was run
 ``base``, 8 threads, the same router markers pass by pass, ``wns max -91.72``
 and ``tns max -20941.38`` in the flow's final report). The timing ECO of runs 19
 and 20 (``flow/eco_timing.tcl``, kept in commit 6b4060f) was replaced by
-``flow/eco_vt.tcl``, and
+``flow/eco_vt.tcl`` (commit 4500164), and
 ``make eco`` then ran on that layout: the sign-off command's extraction
 (``--only parasitics``), the swap, the flow's final report, the GDS and
 ``make wire-growth``. ``signoff run signoff/rru.toml -D variant=eco -j 8

@@ -4,7 +4,7 @@ Run 23: B0 routed on A0's ECO database
 What was run
 ------------
 
-``make b0 NUM_CORES=4`` on run 22's database
+``make b0 NUM_CORES=4``, with the B0 scripts of commit a9565bd, on run 22's database
 (``build/flow/results/asap7/rru/eco/6_final.odb``), the first time that B0 was
 routed in detail: B0 synthesis, the netlist patch and its proof, the layout
 ECO, ``make b0-route`` (changed in commit 5ce80c3 and not run before) and

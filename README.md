@@ -12,8 +12,8 @@ port on `fabric_clk` at 400 MHz.
 ![Routed rru, flops coloured by unit, macros in black](doc/placed.png)
 
 The picture is the routed layout of run 22, the threshold voltage ECO of run
-21's layout (RTL of commit 2156c02, flow of commit a260e83, and the ECO
-script `flow/eco_vt.tcl` that landed with run 22's record, variant `eco`): flops of `rru_smap` blue, `rru_replay_merge`
+21's layout (RTL of commit 2156c02, flow of commit a260e83, ECO of commit
+4500164, variant `eco`): flops of `rru_smap` blue, `rru_replay_merge`
 orange, `rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl` purple,
 registers and AHB slave pink and grey, other cells light grey. Hatched rows
 hold only filler. The count, share and map registers stand in tag slices under
@@ -47,7 +47,7 @@ limit of under 100 gates (runs/17). Neither revision is signed off.
 | Coverage | 90% of lines and branches | 99.15% and 99.10% | `signoff --only coverage`, commit 10e0a96 |
 | Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 93,023 logic cells (102,912 with buffers and ties), passing; 98,801 for run 09's RTL | synthesis of run 11, RTL of commit 2156c02 with the reset copies, `signoff run --only size` |
 | Utilization | 48% at floorplan | 47.9% at floorplan, 47.88% routed and after the ECO | run 08, runs 18 and 22 routed, `scripts/measure_cells.py` |
-| core_clk setup at SS | met after extraction | +5.5 ps after the ECO (run 21's layout before it: -91.7 ps, TNS -20.94 ns) | run 22, `signoff run`, ECO of commit a260e83's layout |
+| core_clk setup at SS | met after extraction | +5.5 ps after the ECO (run 21's layout before it: -91.7 ps, TNS -20.94 ns) | run 22, `signoff run`, ECO of commit 4500164 on the layout of commit a260e83 |
 | Hold at FF | met after extraction | +1.1 ps after the ECO (+5.9 ps before it) | runs 21 and 22, `signoff run` |
 | Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 74.9 / 47.2 ps, fabric_clk 17.7 / 7.8 ps; SRAM clocks 354 to 372 ps at SS, against the flops' mean of 367 | run 22 routed database, extracted, `scripts/measure_clocks.py` |
 | SLVT share | at most 25% | 7.4% of cells (7,705), 9.8% of cell area; 23 RVT cells | run 22 routed database, `scripts/measure_cells.py` |
@@ -59,8 +59,8 @@ limit of under 100 gates (runs/17). Neither revision is signed off.
 | B0 timing in sign-off | as A0 | setup -571.1 ps at SS (509 endpoints) and -82.7 ps at TT through the new decision, met at FF; hold +1.8 ps; A0's slew and capacitance pins | run 23, `signoff run signoff/rru_b0.toml` |
 
 Every run 18, 21 and 22 figure comes from the RTL of commit 2156c02 and the
-flow of commit a260e83, run 22's from that layout and the ECO that its record
-names, and run 23's from that database and the ECO scripts of commit 5ce80c3. Open items are
+flow of commit a260e83, run 22's from that layout and the ECO of commit
+4500164, and run 23's from that database and the B0 scripts of commit a9565bd. Open items are
 listed in `signoff/pending`, with their figures.
 
 ## Using the repository
