@@ -13,8 +13,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
-	check-placed xprop function early early-b0 ci cts route finish eco eco-run wire-growth views views-b0 views-write macro-liberty scan-flush \
-	measure measure-cells picture congestion-picture signoff signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
+	check-placed xprop function early early-b0 ci cts route finish eco eco-run eco-parasitics wire-growth views views-b0 views-write macro-liberty scan-flush \
+	measure measure-cells picture congestion-picture signoff signoff-a0 signoff-b0 signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
 synth:
@@ -68,15 +68,23 @@ route: cts
 finish: route
 	$(ORFS) finish
 
-# Timing ECO on the finished database, as the flow variant eco
-# The ECO swaps LVT cells for SLVT twins of the same footprint, so no wire
-# changes. It reads the sign-off command's own extraction of the layout, so
-# that it repairs the slack and slew that sign-off will judge. Its final
-# database is A0's. It runs again only when the finished database differs from
-# the one that it started from (checksum in start.sha256).
+# Timing ECO on the finished database, in two stages
+# The slew stage (flow variant slew) buffers the nets with a pin over its slew
+# or capacitance limit, with every other net and cell held, and routes only
+# the nets that changed. The threshold voltage stage (flow variant eco) then
+# swaps LVT cells for SLVT twins of the same footprint, so no wire changes.
+# Each stage reads the sign-off command's own extraction of its start layout,
+# so that it repairs the slack and slew that sign-off will judge. The eco
+# variant's final database is A0's. Both run again only when the finished
+# database differs from the one that they started from (checksum in
+# start.sha256).
 ECO_RESULTS := $(WORK_HOME)/results/asap7/rru/eco
+SLEW_RESULTS := $(WORK_HOME)/results/asap7/rru/slew
 ECO_PARASITICS := build/signoff/eco_parasitics
 ORFS_ECO := $(ORFS) FLOW_VARIANT=eco
+ORFS_SLEW := $(ORFS) FLOW_VARIANT=slew
+ECO_SPEF = ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS)/parasitics/SS.spef) \
+	ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS)/parasitics/FF.spef)
 
 eco: finish
 	@if [ -s $(ECO_RESULTS)/6_final.gds ] && sha256sum $(RESULTS)/6_final.odb | cmp -s - $(ECO_RESULTS)/start.sha256; then \
@@ -85,27 +93,43 @@ eco: finish
 		$(MAKE) --no-print-directory eco-run; \
 	fi
 
-eco-run: macro-liberty
-	signoff run signoff/rru.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_PARASITICS)
+# Sign-off's extraction of a variant's final database into ECO_PARASITICS
+eco-parasitics: macro-liberty
+	signoff run signoff/rru.toml -D variant=$(EXTRACT_VARIANT) --only parasitics --out $(ECO_PARASITICS)
 	test -s $(ECO_PARASITICS)/parasitics/SS.spef
 	test -s $(ECO_PARASITICS)/parasitics/FF.spef
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+
+eco-run:
+	$(MAKE) --no-print-directory eco-parasitics EXTRACT_VARIANT=$(FLOW_VARIANT)
+	rm -rf $(SLEW_RESULTS) $(ECO_RESULTS)
+	mkdir -p $(SLEW_RESULTS) $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(SLEW_RESULTS)/6_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(SLEW_RESULTS)/6_0_start.sdc
+	cp $(RESULTS)/1_2_yosys.v $(SLEW_RESULTS)/1_2_yosys.v
+	$(ORFS_SLEW) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew $(ECO_SPEF)
+	$(MAKE) --no-print-directory wire-growth WIRE_RESULTS=$(SLEW_RESULTS) WIRE_LIST=$(SLEW_RESULTS)/grown.txt || \
+		{ $(ORFS_SLEW) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute \
+			ECO_REROUTE_NETS=$(abspath $(SLEW_RESULTS))/grown.txt && \
+		$(MAKE) --no-print-directory wire-growth WIRE_RESULTS=$(SLEW_RESULTS); }
+	$(MAKE) --no-print-directory eco-parasitics EXTRACT_VARIANT=slew
+	cp $(SLEW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(SLEW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
-		ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS)/parasitics/SS.spef) \
-		ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS)/parasitics/FF.spef)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt $(ECO_SPEF)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory wire-growth
 	sha256sum $(RESULTS)/6_final.odb > $(ECO_RESULTS)/start.sha256
 
-# Routed nets that the ECO made over 1.5 times and 20 um longer; fails if any
+# Routed nets that an ECO stage made over 1.5 times and 20 um longer; fails if any
+# The slew stage routes such nets once more (flow/eco_reroute.tcl), from the
+# list in WIRE_LIST, and then fails if any is still over.
+WIRE_RESULTS ?= $(ECO_RESULTS)
+WIRE_LIST ?=
+
 wire-growth:
 	openroad -exit -no_init -no_splash -threads 1 -python scripts/wire_growth.py \
-		--start $(ECO_RESULTS)/6_0_start.odb --final $(ECO_RESULTS)/6_final.odb
+		--start $(WIRE_RESULTS)/6_0_start.odb --final $(WIRE_RESULTS)/6_final.odb $(if $(WIRE_LIST),--list $(WIRE_LIST))
 
 # B0 revision: the patched copy, its synthesis and its function checks
 b0-copy:
@@ -272,20 +296,28 @@ congestion-picture:
 # release goes on from the best routed database even when A0 is not signed off.
 # Each miss is recorded instead, and the target fails at the end unless both
 # verdicts are PASS and every script passed. A failed build stops it at once.
+# A0's checks run beside B0's layout ECO, which starts from A0's final
+# database; B0's detailed routing waits for the memory it needs
+# (B0_ROUTE_MIN_GB), and A0's sign-off runs on four jobs to leave it.
 SIGNOFF_MISSES := build/signoff/misses.txt
 
 signoff: views macro-liberty
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_MISSES) build/signoff/rru/report.json build/signoff/rru_b0/report.json
+	$(MAKE) --no-print-directory -j 2 signoff-a0 signoff-b0
+	$(MAKE) --no-print-directory signoff-verdicts
+
+signoff-a0:
 	$(MAKE) --no-print-directory scan-flush FLOW_VARIANT=eco || echo "rru scan-flush" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory measure FLOW_VARIANT=eco || echo "rru measure" >> $(SIGNOFF_MISSES)
-	signoff run signoff/rru.toml -D variant=eco --out build/signoff/rru || true
+	signoff run signoff/rru.toml -D variant=eco -j 4 --out build/signoff/rru || true
+
+signoff-b0:
 	$(MAKE) --no-print-directory b0
 	$(MAKE) --no-print-directory views-b0
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(VIEWS)/b0/rru_b0.v || echo "rru_b0 scan-flush" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory measure FLOW_VARIANT=b0 MEASURE=$(MEASURE)/b0 || echo "rru_b0 measure" >> $(SIGNOFF_MISSES)
 	signoff run signoff/rru_b0.toml --out build/signoff/rru_b0 || true
-	$(MAKE) --no-print-directory signoff-verdicts
 
 # Verdicts of both levels and the scripts that missed, failing unless all passed
 signoff-verdicts:

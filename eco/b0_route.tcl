@@ -12,18 +12,29 @@ proc elapsed {} {
   return "[expr {([clock seconds] - $started) / 60}] min"
 }
 
-# Stop unless there is memory for the router
+# Wait for memory for the router, and stop if it doesn't come
 # The router needs about 30 GB on this block, whatever the size of the change,
-# and the machine is shared with other flow runs.
-set available 0
-set meminfo [open /proc/meminfo]
-foreach line [split [read $meminfo] "\n"] {
-  if {[regexp {^MemAvailable:\s+(\d+)} $line -> kilobytes]} { set available [expr {$kilobytes / 1048576}] }
+# and make signoff runs A0's sign-off beside this ECO. It waits up to
+# B0_ROUTE_WAIT_MIN minutes (60 by default) for B0_ROUTE_MIN_GB (30).
+proc available_gb {} {
+  set available 0
+  set meminfo [open /proc/meminfo]
+  foreach line [split [read $meminfo] "\n"] {
+    if {[regexp {^MemAvailable:\s+(\d+)} $line -> kilobytes]} { set available [expr {$kilobytes / 1048576}] }
+  }
+  close $meminfo
+  return $available
 }
-close $meminfo
 set needed [expr {[info exists ::env(B0_ROUTE_MIN_GB)] ? $::env(B0_ROUTE_MIN_GB) : 30}]
-if {$available < $needed} {
-  error "b0_route: $available GB available, $needed GB needed: detailed routing not started"
+set patience [expr {[info exists ::env(B0_ROUTE_WAIT_MIN)] ? $::env(B0_ROUTE_WAIT_MIN) : 60}]
+set waited 0
+while {[set available [available_gb]] < $needed} {
+  if {$waited >= $patience * 60} {
+    error "b0_route: $available GB available after $patience min, $needed GB needed: detailed routing not started"
+  }
+  if {$waited == 0} { puts "b0_route: $available GB available, waiting for $needed GB" }
+  after 30000
+  incr waited 30
 }
 puts "b0_route: $available GB available, starting detailed routing"
 

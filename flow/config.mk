@@ -101,6 +101,21 @@ export RRU_SDC = $(PROJECT_DIR)/constraints/func.sdc
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
 
+# Slew and capacitance ECO (flow/eco_slew.tcl)
+# Repair finds the pins over a limit on sign-off's extraction but places its
+# buffers by estimated wires, which time these routed nets short, so it aims
+# this many percent below the limits. A net that it leaves over a limit gets
+# one buffer for every 16 loads, grouped by place. Later rounds, up to three,
+# repair what global-route parasitics still find over a limit. Its global
+# route reduces no layer's capacity, since the routed wires already block
+# their tracks (run 24).
+export ECO_SLEW_SLEW_MARGIN = 30
+export ECO_SLEW_CAP_MARGIN = 20
+export ECO_SLEW_ROUNDS = 3
+export ECO_SLEW_LAYER_ADJUSTMENT = 0
+export ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_SLEW_GROUP_LOADS = 16
+
 # Threshold voltage ECO
 # Paths are swapped up to 10 ps of setup slack, since sign-off read 3 port paths
 # at -1.9 ps that this session read as met (run 22). A cell is swapped to SLVT

@@ -64,3 +64,67 @@ proc eco_drop_changed_wires {shapes} {
   }
   return $changed
 }
+
+# Detailed routing of the nets without wires on a routed database, with the
+# flow's router settings, reporting markers to REPORTS_DIR/5_route_drc_NAME.rpt
+# Stops unless ECO_ROUTE_MIN_GB of memory is available, since the router needs
+# about 30 GB on this block whatever the size of the change. An ECO's detailed
+# routing can stop with DRT-1231 (a pin without access point) on nets that
+# weren't touched, one pin at a time: their wires are destroyed and the route
+# runs again, up to four times. Returns touched with those nets added.
+proc eco_detailed_route {touched name} {
+  set block [ord::get_db_block]
+  set available 0
+  set meminfo [open /proc/meminfo]
+  foreach line [split [read $meminfo] "\n"] {
+    if {[regexp {^MemAvailable:\s+(\d+)} $line -> kilobytes]} { set available [expr {$kilobytes / 1048576}] }
+  }
+  close $meminfo
+  set needed [expr {[info exists ::env(ECO_ROUTE_MIN_GB)] ? $::env(ECO_ROUTE_MIN_GB) : 30}]
+  if {$available < $needed} {
+    error "eco_detailed_route: $available GB available, $needed GB needed: detailed routing not started"
+  }
+  puts "eco_detailed_route: $available GB available, starting detailed routing"
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_$name.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_$name.log -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(REPORTS_DIR)/${name}_route_$attempt.log
+    if {![catch {tee -file $route_log "detailed_route $route_args"} message]} break
+    set handle [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 4} {
+      error "eco_detailed_route: detailed routing stopped with $message"
+    }
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set iterm [[$block findInst [string range $pin 0 $split-1]] findITerm [string range $pin $split+1 end]]
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend touched [$net getName]
+      puts "eco_detailed_route: DRT-1231 on $pin, wires of [$net getName] destroyed"
+    }
+  }
+
+  # Router markers left, in all and on the nets of the change
+  set touched_set {}
+  foreach net_name $touched { dict set touched_set $net_name 1 }
+  set handle [open $::env(REPORTS_DIR)/5_route_drc_$name.rpt]
+  set report [read $handle]
+  close $handle
+  set markers 0
+  foreach marker [regexp -all -inline {srcs:[^\n]*} $report] {
+    foreach {match source} [regexp -all -inline {net:(\S+)} $marker] {
+      if {[dict exists $touched_set $source]} {
+        incr markers
+        break
+      }
+    }
+  }
+  puts "eco_detailed_route: [llength [regexp -all -inline {srcs:} $report]] router markers, $markers on the nets of the change"
+  return $touched
+}

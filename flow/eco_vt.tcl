@@ -116,7 +116,9 @@ for {set round 1} {$round <= 12} {incr round} {
 puts "eco_vt: [dict size $refused] cells on failing paths kept for hold"
 
 # Swap the drivers of pins over their slew or capacitance limits
-with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+# The report lists every pin, since with -violators it leaves out the pins
+# over their capacitance limit.
+with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_count 10000000 }
 set cells {}
 set seen {}
 set pins 0

@@ -6,7 +6,7 @@ same net's in the start database, and lists the nets that grew by more than
 be read or holds no routed wire.
 
     openroad -exit -no_init -no_splash -python scripts/wire_growth.py \
-        --start START.odb --final FINAL.odb
+        --start START.odb --final FINAL.odb [--list GROWN.txt]
 """
 
 import argparse
@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--ratio", type=float, default=1.5)
     parser.add_argument("--grow", type=float, default=20.0, help="um")
     parser.add_argument("--top", type=int, default=10)
+    parser.add_argument("--list", help="file to write the names of the nets over the bounds into")
     args = parser.parse_args()
 
     start = wire_lengths(args.start)
@@ -56,6 +57,9 @@ def main():
     for name in grown[:args.top]:
         print(f"wire_growth: {name} {final[name]:.1f} um, was {start[name]:.1f} um")
     print(f"wire_growth: {len(over)} nets over {args.ratio} times and {args.grow} um longer")
+    if args.list:
+        with open(args.list, "w") as handle:
+            handle.writelines(f"{name}\n" for name in over)
     sys.exit(1 if over else 0)
 
 

@@ -3,7 +3,8 @@ include = "signoff/rru.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow variant whose layout is judged: base, eco after the timing ECO, or a
+# The flow variant whose layout is judged: base, slew after the slew stage of
+# the timing ECO, eco after its threshold voltage stage, or a
 # run's own variant folder, each with the synthesized netlist it was made from.
 [vars]
 variant = "base"

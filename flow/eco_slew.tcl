@@ -1,0 +1,288 @@
+# Slew and capacitance ECO on the routed database
+#
+# Buffers only the nets that carry a pin over its slew or capacitance limit in
+# sign-off's extraction, with every other net and cell held as it is, and
+# routes again only the nets whose pins changed. The threshold voltage ECO
+# (flow/eco_vt.tcl) then runs on its result.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+load_design 6_0_start.odb 6_0_start.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set block [ord::get_db_block]
+set started [clock seconds]
+
+proc elapsed {} {
+  global started
+  return "[expr {([clock seconds] - $started) / 60}] min"
+}
+
+# Sign-off's extraction at SS and FF, which finds the pins over a limit
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
+
+# Nets with a pin over its slew or capacitance limit at either corner
+# A line that names a pin and reads VIOLATED and can't be parsed stops the
+# session, since a missed net would stay over its limit. The report lists
+# every pin: with -violators it leaves out the pins over their capacitance
+# limit (on run 21's layout it listed 360 pins over the slew limit and not
+# _129188_/Y, which it reports at 23.55 fF against 23.04 fF without it).
+proc violating_nets {} {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_count 10000000 }
+  set nets {}
+  set pins 0
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      error "eco_slew: unparsed line '$line'"
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
+    if {$pin eq ""} { error "eco_slew: no pin or port $pin_name" }
+    incr pins
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  if {$pins == 0 && ([sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0)} {
+    error "eco_slew: no violating pin read from the slew and capacitance report"
+  }
+  return [list $pins [dict keys $nets]]
+}
+
+lassign [violating_nets] pins targets
+puts "eco_slew: $pins pins over a limit, on [llength $targets] nets: [lsort $targets]"
+if {![llength $targets]} {
+  puts "eco_slew: nothing to buffer, the start database is written as it is"
+  write_db $::env(RESULTS_DIR)/6_final.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+  exit
+}
+
+# Note each net's pins and places, and each cell's master, before the repair
+set before {}
+set start_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [eco_net_shape $net]
+  dict set start_wires [$net getName] [eco_wire_size $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set start_masters $masters
+
+remove_fillers
+
+set eco_slew_buffers 0
+
+# Halve a list of loads {iterm x y} across the longer side of their box until
+# no group has more than limit loads
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+# Buffer the given nets alone, legalize the new cells, drop the wires of every
+# net whose pins changed since the start, and route those globally; returns
+# the changed nets
+# Every other net, and every cell that is on no given net, is dont_touch.
+# No register or clock gate is resized, since that would move its clock pin
+# and so a clock wire: the nets that registers drive are buffered instead.
+proc repair_round {round nets} {
+  global block before masters
+  set free_nets [get_nets $nets]
+  set free_cells [get_cells -of_objects [get_pins -of_objects $free_nets]]
+  set_dont_touch [get_nets *]
+  unset_dont_touch $free_nets
+  set_dont_touch [get_cells *]
+  unset_dont_touch $free_cells
+  set_dont_use [get_lib_cells {*/SDF* */DFF* */ICG* */DHL* */DLL* */ASYNC*}]
+  repair_design -verbose \
+    -slew_margin $::env(ECO_SLEW_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_CAP_MARGIN)
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+
+  # A net that repair left as it was and that is still over a limit is split
+  # by place: its loads are halved across the longer side of their box until
+  # no group has more than ECO_SLEW_GROUP_LOADS loads, and each group gets an
+  # ECO_SLEW_BUFFER at its centre, so the driver sees only the buffers (one
+  # group takes its buffer beside the driver)
+  # Repair plans its buffers on estimated wires, and judges a driver's
+  # capacitance without the routed wire: in run 24's first trial it left the
+  # 113 loads of net18728 at 389 ps and _129188_/Y at 23.23 fF against 23.04 fF.
+  lassign [violating_nets] pins over
+  foreach name $over {
+    if {$name ni $nets} continue
+    set net [$block findNet $name]
+    if {[eco_net_shape $net] ne [dict get $before $name]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      puts "eco_slew: round $round, $name is over a limit and has no cell driver or no load"
+      continue
+    }
+    set sta_net [get_nets $name]
+    if {[llength $sta_net] != 1} { error "eco_slew: $name names [llength $sta_net] timing nets" }
+    set sta_pins {}
+    foreach pin [get_pins -of_objects $sta_net] {
+      dict set sta_pins [get_full_name $pin] $pin
+    }
+    set groups [split_loads $loads $::env(ECO_SLEW_GROUP_LOADS)]
+    foreach group $groups {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {![dict exists $sta_pins $pin_name]} { error "eco_slew: no timing pin $pin_name on $name" }
+        lappend pins [dict get $sta_pins $pin_name]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      if {[llength $groups] == 1} {
+        lassign [$driver getLocation] sum_x sum_y
+        set count 1
+      } else {
+        set count [llength $group]
+      }
+      set x [ord::dbu_to_microns [expr {$sum_x / $count}]]
+      set y [ord::dbu_to_microns [expr {$sum_y / $count}]]
+      # Without its own names the command crashes in this OpenROAD
+      incr ::eco_slew_buffers
+      insert_buffer -net $sta_net -load_pins $pins -buffer_cell $::env(ECO_SLEW_BUFFER) \
+        -location [list $x $y] -buffer_name eco_slew_buffer_${round}_$::eco_slew_buffers \
+        -net_name eco_slew_net_${round}_$::eco_slew_buffers
+    }
+    puts "eco_slew: round $round, $name left by repair and still over a limit:\
+      [llength $loads] loads split into [llength $groups] groups, each behind a buffer ($::env(ECO_SLEW_BUFFER))"
+  }
+
+  # Cells new or resized in this round
+  set free {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      lappend free $name
+      dict set masters $name [list $master ""]
+    } elseif {[lindex [dict get $masters $name] 0] ne $master} {
+      lappend free $name
+      incr resized
+    }
+  }
+  puts "eco_slew: round $round, [expr {[llength $free] - $resized}] cells new, $resized resized ([elapsed])"
+  eco_legalize $free
+  foreach name $free {
+    set inst [$block findInst $name]
+    dict set masters $name [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set touched [eco_drop_changed_wires $before]
+  puts "eco_slew: round $round, [llength $touched] nets to route again: $touched"
+
+  # Guides for the nets without wires, with the flow's layers and settings
+  # The wires already routed block their tracks in this route, so the flow's
+  # capacity reductions for pin access would count them twice: in run 24's
+  # first trial they took the global router's M2 resource from 526,847 in the
+  # layout's own route to 213,578, and it sent a 41 um net 45 um north and back.
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer $::env(ECO_SLEW_LAYER_ADJUSTMENT)
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_$round.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+  puts "eco_slew: round $round, global routing done ([elapsed])"
+  return $touched
+}
+
+# The first round repairs on sign-off's extraction. Its pins over a limit are
+# found on routed wires, but repair places its buffers by estimated wires,
+# which on these nets are shorter and less resistive than the routed ones, so
+# it aims below the limits by ECO_SLEW_SLEW_MARGIN and ECO_SLEW_CAP_MARGIN
+# percent. On placement parasitics alone it found 3 of the 360 pins over the
+# slew limit. Later rounds, up to ECO_SLEW_ROUNDS, repair the target and
+# changed nets that global-route parasitics still find over a limit. Every net
+# is estimated from its guides there, so only those nets are judged; sign-off's
+# extraction judges the result after detailed routing.
+set repair_nets $targets
+for {set round 1} {1} {incr round} {
+  set touched [repair_round $round $repair_nets]
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  lassign [violating_nets] pins nets
+  set left {}
+  foreach net $nets {
+    if {$net in $touched || $net in $targets} { lappend left $net }
+  }
+  puts "eco_slew: round $round, at global routing [llength $left] target or changed nets over a limit: $left"
+  if {![llength $left] || $round >= $::env(ECO_SLEW_ROUNDS)} break
+  set repair_nets $left
+}
+write_db $::env(RESULTS_DIR)/6_0_grt.odb
+if {[env_var_exists_and_non_empty ECO_SLEW_STOP_AFTER_GRT]} {
+  puts "eco_slew: stopped after global routing (ECO_SLEW_STOP_AFTER_GRT)"
+  exit
+}
+
+# Detailed routing of the nets without wires
+set touched [eco_detailed_route $touched slew]
+puts "eco_slew: detailed routing done ([elapsed])"
+check_antennas -report_file $::env(REPORTS_DIR)/slew_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Count the change against the start database
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set name [$inst getName]
+  if {![dict exists $start_masters $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start_masters $name] master place
+  if {$master ne [[$inst getMaster] getName]} { incr resized }
+  if {$place ne [$inst getLocation]} { incr moved }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [eco_wire_size $net]} { incr rerouted }
+}
+puts "eco_slew: cells added $added, resized $resized, moved $moved"
+puts "eco_slew: nets rerouted $rerouted, [llength $touched] of them with their wires destroyed"
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+puts "eco_slew: done ([elapsed])"
