@@ -14,7 +14,7 @@ VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
 	check-placed xprop function early early-b0 ci cts route finish eco eco-run eco-parasitics wire-growth views views-b0 views-write macro-liberty scan-flush \
-	measure measure-cells picture congestion-picture signoff signoff-a0 signoff-b0 signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
+	measure measure-cells picture congestion-picture signoff signoff-a0 signoff-b0 signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-place b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
 synth:
@@ -167,10 +167,13 @@ b0-patch-fault: b0-netlist
 B0_RESULTS := $(WORK_HOME)/results/asap7/rru/b0
 ORFS_B0 := $(ORFS) FLOW_VARIANT=b0
 
-b0: $(A0_DB) b0-synth
+b0: b0-place
+	$(MAKE) --no-print-directory b0-route
+
+# B0 up to its global route: synthesis, patch and layout ECO
+b0-place: $(A0_DB) b0-synth
 	$(MAKE) --no-print-directory b0-patch
 	$(MAKE) --no-print-directory b0-layout
-	$(MAKE) --no-print-directory b0-route
 
 # New cells placed, buffered, sized and globally routed, with the database's
 # own netlist proved against B0 and its macros and clock tree compared with A0's
@@ -296,15 +299,16 @@ congestion-picture:
 # release goes on from the best routed database even when A0 is not signed off.
 # Each miss is recorded instead, and the target fails at the end unless both
 # verdicts are PASS and every script passed. A failed build stops it at once.
-# A0's checks run beside B0's layout ECO, which starts from A0's final
-# database; B0's detailed routing waits for the memory it needs
-# (B0_ROUTE_MIN_GB), and A0's sign-off runs on four jobs to leave it.
+# A0's checks run beside B0's synthesis, patch and layout ECO, which start from
+# A0's final database, and B0's detailed routing waits for A0's sign-off, since
+# the router needs about 30 GB and sign-off's layout checks up to 10 GB.
 SIGNOFF_MISSES := build/signoff/misses.txt
 
 signoff: views macro-liberty
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_MISSES) build/signoff/rru/report.json build/signoff/rru_b0/report.json
-	$(MAKE) --no-print-directory -j 2 signoff-a0 signoff-b0
+	$(MAKE) --no-print-directory -j 2 signoff-a0 b0-place
+	$(MAKE) --no-print-directory signoff-b0
 	$(MAKE) --no-print-directory signoff-verdicts
 
 signoff-a0:
@@ -313,7 +317,7 @@ signoff-a0:
 	signoff run signoff/rru.toml -D variant=eco -j 4 --out build/signoff/rru || true
 
 signoff-b0:
-	$(MAKE) --no-print-directory b0
+	$(MAKE) --no-print-directory b0-route
 	$(MAKE) --no-print-directory views-b0
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(VIEWS)/b0/rru_b0.v || echo "rru_b0 scan-flush" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory measure FLOW_VARIANT=b0 MEASURE=$(MEASURE)/b0 || echo "rru_b0 measure" >> $(SIGNOFF_MISSES)

@@ -14,7 +14,7 @@ proc elapsed {} {
 
 # Wait for memory for the router, and stop if it doesn't come
 # The router needs about 30 GB on this block, whatever the size of the change,
-# and make signoff runs A0's sign-off beside this ECO. It waits up to
+# and the machine may be shared with other flow runs. It waits up to
 # B0_ROUTE_WAIT_MIN minutes (60 by default) for B0_ROUTE_MIN_GB (30).
 proc available_gb {} {
   set available 0

@@ -90,10 +90,10 @@ judge, so run `make place` again after a local `make ci`.
 | `make eco` | Timing ECO on the routed database in two stages. The slew stage (`flow/eco_slew.tcl`, variant `slew`) buffers only the nets with a pin over its slew or capacitance limit in sign-off's extraction, with every other net and cell held, and routes only the nets that changed. The threshold voltage stage (`flow/eco_vt.tcl`, variant `eco`) then swaps LVT cells on paths under 10 ps of setup slack for SLVT twins, with no wire changed. The `eco` variant's final database is A0's for the views, `make signoff` and `make b0`. It runs again only when the finished database differs from the one it started from, and each stage ends with `make wire-growth` |
 | `make wire-growth` | Lists the routed nets that an ECO stage (`WIRE_RESULTS`, the `eco` variant by default) made over 1.5 times and 20 um longer, and fails if there are any |
 | `make congestion-picture` | The global router's usage map, with the detailed router's markers once routed (`PICTURE_DB`, `PICTURE_PNG`) |
-| `make b0` | B0 from A0's routed database: B0 synthesis, the netlist patch and its proof (`make b0-patch`), the layout ECO (`make b0-layout`) and its detailed routing (`make b0-route`) |
+| `make b0` | B0 from A0's routed database: B0 synthesis, the netlist patch and its proof (`make b0-patch`), the layout ECO (`make b0-layout`; the three are `make b0-place`) and its detailed routing (`make b0-route`) |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and an SDC for each mode of the ECO's final database, into `build/views` |
 | `make views-b0` | The same views of B0's final database, into `build/views/b0` as `rru_b0.*` |
-| `make signoff` | The whole flow with the timing ECO and the views, then the scan flush, the measurements and `signoff run` on `rru`, beside B0's layout ECO, views, scan flush, measurements and `signoff run` on `rru_b0`; fails unless both verdicts are PASS and every script passed |
+| `make signoff` | The whole flow with the timing ECO and the views, then the scan flush, the measurements and `signoff run` on `rru` beside B0's synthesis, patch and layout ECO, then B0's detailed routing, views, scan flush, measurements and `signoff run` on `rru_b0`; fails unless both verdicts are PASS and every script passed |
 | `make scan-flush` | Shifts a pattern through every chain of the final netlist at 100 MHz |
 | `make measure` | Clock skew and insertion delay at both corners, and the cell mix and utilization |
 | `make outline` | The die and core from the synthesized area, into `flow/outline.txt` |
