@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12 and 18 to 22. Hold is the worst
-hold slack at the fast corner there (for runs 18 to 22, the least over every corner). The DRC column gives the detailed router's own marker
+after extraction from the routed layout for runs 09, 12 and 18 to 22 and 24. Hold is the worst
+hold slack at the fast corner there (for runs 18 to 22 and 24, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -241,3 +241,14 @@ count after its first pass, and after later passes where a run reached them.
      - 0
      - 1,528 (0 after the fifth)
      - 11,025
+   * - `24 <24-slew-stage.rst>`_
+     - First form of the slew stage on run 21's layout (48 buffers, 108 nets
+       routed again with no marker left after eight passes), the threshold
+       voltage stage, GDS and a ``signoff run`` stopped after 16 groups
+     - 102,912
+     - +5.4
+     - 0
+     - +1.0
+     - 0 (the ECO's nets)
+     - 3,347 (0 after the eighth)
+     - not measured
