@@ -299,6 +299,8 @@ congestion-picture:
 # release goes on from the best routed database even when A0 is not signed off.
 # Each miss is recorded instead, and the target fails at the end unless both
 # verdicts are PASS and every script passed. A failed build stops it at once.
+# Both sign-off runs write their figures to runs/signoff.csv (--record), which
+# the release commits.
 # A0's checks run beside B0's synthesis, patch and layout ECO, which start from
 # A0's final database, and B0's detailed routing waits for A0's sign-off, since
 # the router needs about 30 GB and sign-off's layout checks up to 10 GB.
@@ -314,14 +316,14 @@ signoff: views macro-liberty
 signoff-a0:
 	$(MAKE) --no-print-directory scan-flush FLOW_VARIANT=eco || echo "rru scan-flush" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory measure FLOW_VARIANT=eco || echo "rru measure" >> $(SIGNOFF_MISSES)
-	signoff run signoff/rru.toml -D variant=eco -j 4 --out build/signoff/rru || true
+	signoff run signoff/rru.toml -D variant=eco -j 4 --record --out build/signoff/rru || true
 
 signoff-b0:
 	$(MAKE) --no-print-directory b0-route
 	$(MAKE) --no-print-directory views-b0
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(VIEWS)/b0/rru_b0.v || echo "rru_b0 scan-flush" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory measure FLOW_VARIANT=b0 MEASURE=$(MEASURE)/b0 || echo "rru_b0 measure" >> $(SIGNOFF_MISSES)
-	signoff run signoff/rru_b0.toml --out build/signoff/rru_b0 || true
+	signoff run signoff/rru_b0.toml --record --out build/signoff/rru_b0 || true
 
 # Verdicts of both levels and the scripts that missed, failing unless all passed
 signoff-verdicts:
