@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12 and 18 to 22 and 24. Hold is the worst
-hold slack at the fast corner there (for runs 18 to 22 and 24, the least over every corner). The DRC column gives the detailed router's own marker
+after extraction from the routed layout for runs 09, 12, 18 to 22, 24 and 25. Hold is the worst
+hold slack at the fast corner there (for runs 18 to 22, 24 and 25, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -252,3 +252,16 @@ count after its first pass, and after later passes where a run reached them.
      - 0 (the ECO's nets)
      - 3,347 (0 after the eighth)
      - not measured
+   * - `25 <25-release-build.rst>`_
+     - ``make signoff`` from a clean checkout: run 22's base layout again (the
+       same database), the slew stage (59 cells added, 123 nets routed again
+       with no marker left after eight passes), the threshold voltage stage,
+       GDS, views and a full ``signoff run`` on ``rru``
+     - 102,912
+     - +6.5
+     - 0
+     - +1.4
+     - 0 (the ECO's nets)
+     - 3,777 (0 after the eighth)
+     - 11,016
+

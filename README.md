@@ -21,23 +21,26 @@ the north pins, and the nine SRAMs in a row along the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. A0's only misses are electrical: 182 pins
-over the 320 ps slew limit at SS and one over its capacitance limit. Run 18
-routed the tag-band placement of run 15 until the detailed router stopped with
-no marker, and run 21 rebuilt that layout from a clean checkout with the same
-figures (setup -91.7 ps at SS). The timing ECO (`make eco`, run 22) then swaps
-LVT cells on paths under 10 ps of setup slack for their SLVT twins, which have
-the same footprint and pins, so no wire changes. On that layout every setup,
-output and hold item passes at every corner in both modes (setup +5.5 ps at
-SS, hold +1.1 ps at FF), with 7.4% of the cells SLVT, and routing, DRC and LVS
-stay clean. The slew misses sit on 23 nets whose drivers are SLVT already, and
-need buffering and routing again, which detoured nets in the earlier ECOs of
-runs 19 and 20. `signoff/pending` lists them. B0 (run 23) was routed in detail on run
-22's database for the first time, with no router marker and every frozen item
-as in A0. Its netlist is proved equal to the B0 RTL and it adds 114 cells, but
-its new decision misses setup by 571.1 ps at SS and 82.7 ps at TT, and it keeps
-A0's slew and capacitance pins. Two faster forms of that decision break the
-limit of under 100 gates (runs/17). Neither revision is signed off.
+The design is **not signed off**. A0's only misses are 3 pins over the 320 ps
+slew limit at SS (2 at TT, 1 at FF), all on one net; sign-off's verdict on A0
+is `SIGNOFF OPEN rru (not signed off): 27 passed; open: electrical` (run 25).
+Run 25 rebuilt A0 by `make signoff` from a clean checkout: the base layout came
+out byte for byte equal to run 22's (run 18's tag-band placement routed with
+no router marker, setup -91.7 ps at SS). The timing ECO (`make eco`) then
+works in two stages. The slew stage buffers only the nets that sign-off's
+extraction finds over the slew or capacitance limit, with every other net and
+cell held, and routes only the nets it changed. The threshold voltage stage
+swaps LVT cells on paths under 10 ps of setup slack for their SLVT twins,
+which have the same footprint and pins. On that layout every setup, output
+and hold item passes at every corner in both modes (setup +6.5 ps at SS, hold
++1.4 ps at FF), 7.15% of the cells are SLVT, the capacitance pin is gone, and
+routing, DRC and LVS stay clean. The slew pins fell from run 22's 182 to 3.
+`signoff/pending` lists them with their cause. B0 (run 23) was routed in
+detail on run 22's database with no router marker and every frozen item as in
+A0. Its netlist is proved equal to the B0 RTL and it adds 114 cells, but its
+new decision misses setup by 571.1 ps at SS and 82.7 ps at TT. Two faster
+forms of that decision break the limit of under 100 gates (runs/17). Neither
+revision is signed off.
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -46,22 +49,24 @@ limit of under 100 gates (runs/17). Neither revision is signed off.
 | Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 10e0a96 |
 | Coverage | 90% of lines and branches | 99.15% and 99.10% | `signoff --only coverage`, commit 10e0a96 |
 | Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 93,023 logic cells (102,912 with buffers and ties), passing; 98,801 for run 09's RTL | synthesis of run 11, RTL of commit 2156c02 with the reset copies, `signoff run --only size` |
-| Utilization | 48% at floorplan | 47.9% at floorplan, 47.88% routed and after the ECO | run 08, runs 18 and 22 routed, `scripts/measure_cells.py` |
-| core_clk setup at SS | met after extraction | +5.5 ps after the ECO (run 21's layout before it: -91.7 ps, TNS -20.94 ns) | run 22, `signoff run`, ECO of commit 4500164 on the layout of commit a260e83 |
-| Hold at FF | met after extraction | +1.1 ps after the ECO (+5.9 ps before it) | runs 21 and 22, `signoff run` |
-| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 74.9 / 47.2 ps, fabric_clk 17.7 / 7.8 ps; SRAM clocks 354 to 372 ps at SS, against the flops' mean of 367 | run 22 routed database, extracted, `scripts/measure_clocks.py` |
-| SLVT share | at most 25% | 7.4% of cells (7,705), 9.8% of cell area; 23 RVT cells | run 22 routed database, `scripts/measure_cells.py` |
-| Scan | 8 chains under 600 flops | 7 of 581 to 583, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh`, runs 18, 20 and 22 |
-| Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | runs 18, 21 and 22, `signoff run` |
-| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 22: setup +5.5 / +167.9 / +248.8 ps at SS / TT / FF, output setup +16.5 ps, hold +1.1 ps least; 182 / 142 / 172 pins over the slew limit at SS / TT / FF, worst 462.6 ps, and 1 over its capacitance limit (23.23 fF against 23.04 fF). Port skew and clock slew met in both. Run 21, before the ECO: setup -91.7 ps (909 endpoints), output -35.2 ps on 8, 330 slew pins | runs 21 and 22, `signoff run` |
-| Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.16 mW on the workload (59.79 mW before the ECO); IR 2.31% on VDD, 2.65% on VSS (estimates: the macro has a typical-only view) | runs 21 and 22, `signoff run` |
+| Utilization | 48% at floorplan | 47.9% at floorplan, 47.91% routed and after the ECO | run 08, run 25 routed, `scripts/measure_cells.py` |
+| core_clk setup at SS | met after extraction | +6.5 ps after the ECO (the base layout before it: -91.7 ps, TNS -20.94 ns) | run 25, `signoff run`, `make signoff` at commit 2b06ddf |
+| Hold at FF | met after extraction | +1.4 ps after the ECO (+5.9 ps before it) | runs 21 and 25, `signoff run` |
+| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 75.1 / 47.3 ps, fabric_clk 17.8 / 7.9 ps; SRAM clocks 354 to 372 ps at SS, against the flops' mean of 367 | run 25 routed database, extracted, `scripts/measure_clocks.py` |
+| SLVT share | at most 25% | 7.15% of cells (7,443), 9.47% of cell area; 23 RVT cells | run 25 routed database, `scripts/measure_cells.py` |
+| Scan | 8 chains under 600 flops | 7 of 581 to 583, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh`, runs 18, 20, 22 and 25 |
+| Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | runs 18, 21, 22 and 25, `signoff run` |
+| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 25: setup +6.5 / +167.5 / +248.0 ps at SS / TT / FF, hold +1.4 ps least; 3 / 2 / 1 pins over the slew limit at SS / TT / FF, worst 344.6 ps, none over a capacitance limit. Port skew (38.0 ps) and clock slew (50.4 ps) met in both. Run 22: 182 / 142 / 172 slew pins and 1 capacitance pin | runs 22 and 25, `signoff run` |
+| Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.14 mW on the workload; IR 2.65% at most (18.5 mV) (estimates: the macro has a typical-only view) | run 25, `signoff run` |
 | B0 ECO size | at most 300 cells added or moved | 114 added (74 patch cells and 40 repair buffers), none moved or removed, no flop; 89 start cells with moved pins; proved equal to B0 over 4,936 endpoints; routed with no marker | run 23, on run 22's database, `signoff run` (`eco_cells`, `frozen`) |
 | B0 timing in sign-off | as A0 | setup -571.1 ps at SS (509 endpoints) and -82.7 ps at TT through the new decision, met at FF; hold +1.8 ps; A0's slew and capacitance pins | run 23, `signoff run signoff/rru_b0.toml` |
 
-Every run 18, 21 and 22 figure comes from the RTL of commit 2156c02 and the
-flow of commit a260e83, run 22's from that layout and the ECO of commit
-4500164, and run 23's from that database and the B0 scripts of commit a9565bd. Open items are
-listed in `signoff/pending`, with their figures.
+Every run 18, 21, 22 and 25 figure comes from the RTL of commit 2156c02 and
+the flow of commit a260e83; run 22's from that layout and the ECO of commit
+4500164, run 25's from the same layout and the ECO of commit 3ae5189 (`make
+signoff` at commit 2b06ddf, pending list of commit a853cf3), and run 23's from
+run 22's database and the B0 scripts of commit a9565bd. Open items are listed
+in `signoff/pending`, with their figures.
 
 ## Using the repository
 
