@@ -7,14 +7,15 @@ its abstract LEF and time it from its Liberty views, one for the slow corner and
 one for the fast corner. Signals inside the block route on M2 to M7, and M8 and
 M9 carry its power grid.
 
-The block is not signed off. Run 22 is what ``make signoff`` now signs off:
-run 18's routed layout, rebuilt by run 21, after the threshold voltage ECO
-(``make eco``), which swaps LVT cells for SLVT twins of the same footprint and
-changes no wire. It is clean in routing, DRC and LVS, and meets setup and hold
-at every corner in both modes, but 182 pins exceed the slew limit and one its
-capacitance limit (see Status). The measured figures in the other sections
+The block is not signed off. Run 25 is what ``make signoff`` now builds and
+signs off: run 18's routed layout, rebuilt from a clean checkout, after the
+timing ECO (``make eco``). Its slew stage buffers only the nets over the slew
+or capacitance limit and routes only those, and its threshold voltage stage
+swaps LVT cells for SLVT twins of the same footprint. It is clean in routing,
+DRC and LVS, and meets setup and hold at every corner in both modes, but 3
+pins on one net exceed the slew limit (see Status). The measured figures in the other sections
 come from run 09, which was made with the RTL of commit 01e1a9a and the flow of
-commit a7ed56b, unless a table names another source. Use the views of run 22
+commit a7ed56b, unless a table names another source. Use the views of run 25
 for floorplanning and timing budgets, not as a layout to tape out.
 
 Pins
@@ -387,11 +388,11 @@ gives the rule in full.
 Status
 ------
 
-Run 22 ended with the verdict "SIGNOFF FAIL rru (not signed off)". Its slack
-check failed only on pending rows of earlier runs, under which nothing fails,
-and its electrical check on the slew and capacitance items below. The figures
-that matter most to you are from run 22 (RTL of commit 2156c02, flow of commit
-a260e83, variant ``eco``) unless the row names another source.
+Run 25, ``make signoff`` from a clean checkout, ended with the verdict
+"SIGNOFF OPEN rru (not signed off): 27 passed; open: electrical". Only the
+three slew pins below are open. The figures that matter most to you are from
+run 25 (RTL of commit 2156c02, flow of commit a260e83, ECO of commit 3ae5189,
+variant ``eco``) unless the row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -404,42 +405,42 @@ a260e83, variant ``eco``) unless the row names another source.
      - Outline fixed at RTL freeze
    * - Logic cells at synthesis
      - 93,023 (102,912 with buffers and ties)
-     - Run 11's synthesis of the RTL of commit 2156c02, which runs 18 to 22
+     - Run 11's synthesis of the RTL of commit 2156c02, which runs 18 to 25
        reuse, ``signoff run --only size``
    * - Standard cells routed, utilization
-     - 104,095, 47.88% of the core with taps and macros; 7,705 SLVT (7.4%),
+     - 104,154, 47.91% of the core with taps and macros; 7,443 SLVT (7.15%),
        23 RVT, the rest LVT
-     - Run 22, routed database, ``make measure``
+     - Run 25, routed database, ``make measure``
    * - Setup, func
-     - +5.5 ps at SS, +167.9 ps at TT, +248.8 ps at FF
-     - Run 22, ``signoff run``
+     - +6.5 ps at SS, +167.5 ps at TT, +248.0 ps at FF
+     - Run 25, ``signoff run``
    * - Output setup at SS
      - +16.5 ps (``rn_lkp_share``)
-     - Run 22, ``signoff run``
+     - Run 25, ``signoff run``
    * - Hold
-     - Met, +1.1 ps at the least, on a scan input at FF
-     - Run 22, ``signoff run``
+     - Met, +1.4 ps at the least, on a scan input at FF
+     - Run 25, ``signoff run``
    * - core_clk skew at the flops, SS / FF
-     - 74.9 / 47.2 ps
-     - Run 22, ``make measure``
+     - 75.1 / 47.3 ps
+     - Run 25, ``make measure``
    * - Port register skew and clock slew
-     - Met at every corner, clock slew 50.4 ps at TT
-     - Run 22, ``signoff run``
+     - Met at every corner, port skew 38.0 ps, clock slew 50.4 ps at TT
+     - Run 25, ``signoff run``
    * - Slew and capacitance
-     - 182 / 142 / 172 pins over 320 ps at SS / TT / FF, worst 462.6 ps, on
-       nets of the ``scan_en`` tree, the ``rn_lkp_idx[75]`` buffer and decode
-       selects; 1 pin over its capacitance limit (23.23 fF against 23.04 fF)
-     - Run 22, ``signoff run``
+     - 3 / 2 / 1 pins over 320 ps at SS / TT / FF, worst 344.6 ps, all on the
+       net of ``_150206_/A``, which one repeater drives over 164.6 um; no pin
+       over its capacitance limit
+     - Run 25, ``signoff run``
    * - Routing, DRC, LVS
-     - No router marker, short or open; the deck's 258 rules clean; no LVS
-       short or open
-     - Run 22, ``signoff run``
-   * - IR drop, VDD and VSS
-     - 2.31% and 2.65% (estimates: the macro has a typical-only view)
-     - Run 22, ``signoff run``
+     - No router marker, short or open; the deck's rules clean; no LVS short
+       or open
+     - Run 25, ``signoff run``
+   * - IR drop
+     - 2.65% at most, 18.5 mV (an estimate: the macro has a typical-only view)
+     - Run 25, ``signoff run``
    * - Power on the workload at TT
-     - 60.16 mW (an estimate, for the same reason)
-     - Run 22, ``signoff run``
+     - 60.14 mW (an estimate, for the same reason)
+     - Run 25, ``signoff run``
 
 Before the ECO, run 21's layout missed setup by 91.7 ps at SS and output setup
 by 35.2 ps, with 330 pins over the slew limit. The views of ``make views``
