@@ -353,11 +353,13 @@ Revision B0
 
 B0 changes one recovery rule in ``rru_replay_ctrl`` as an ECO on the routed A0
 database. The ports, their widths and their timing budgets are those of A0, so
-you integrate B0 with the same pins, grid and constraints. Run 23 routed
-B0 on run 22's database with no router marker, and its sign-off found every
-frozen item as in A0. B0 misses setup by 571.1 ps at the slow corner and 82.7
-ps at the typical one, on the path through its new decision into the
-speculative map, so it is not signed off.
+you integrate B0 with the same pins, grid and constraints. Run 25 (``make
+signoff`` from a clean checkout) routed B0 on A0's database of the same run
+with no router marker, and its sign-off found every frozen item as in A0. B0
+misses setup by 576.7 ps at the slow corner and 83.8 ps at the typical one, on
+the path through its new decision into the speculative map, and keeps A0's
+three slew pins, so it is not signed off ("SIGNOFF OPEN rru_b0 (not signed
+off): 27 passed; open: slack, electrical").
 
 .. list-table::
    :header-rows: 1

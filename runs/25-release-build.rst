@@ -122,3 +122,60 @@ This is the third attempt at the block's slew pins, after the rerouting ECO of
 runs 19 and 20 and the threshold voltage ECO of run 22; it took them from 182
 to 3 at SS and removed the capacitance pin. ``signoff/pending`` lists the three
 pins with this cause.
+
+B0
+--
+
+``make signoff`` then built B0 on A0's final database of this run, with the B0
+scripts of commit a9565bd and the routing step of commit 98ee9d7, whose router
+waited 8 minutes for memory while A0's sign-off ran. A slack and electrical
+run on B0's final database (``--only electrical,slack``), while B0's views
+were written, gave the figures of B0's pending setup rows (commit f2b92bf),
+which the clone took before B0's sign-off started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 23 (on run 22's database)
+     - Run 25
+   * - Cells added, moved, removed, resized; flops
+     - 114, 0, 0, 0; 0
+     - 110, 0, 0, 0; 0 (89 start cells with moved pins)
+   * - Proof
+     - ABC, 4,936 endpoints equal to B0
+     - ABC, 4,936 endpoints equal to B0
+   * - Routing
+     - 465 nets rerouted, 181 destroyed; 0 markers after five passes
+     - 443 nets rerouted, 177 destroyed; 0 markers after eight passes
+       (1,407, 336, 288, 43, 22, 11, 11 and 0), 38 minutes at 8 threads
+   * - Setup at SS / TT / FF
+     - -571.1 / -82.7 ps / met
+     - -576.7 / -83.8 / +175.2 ps (514 endpoints at SS)
+   * - Hold, least
+     - +1.8 ps
+     - +0.7 ps
+   * - Slew pins at SS / TT / FF
+     - A0's 182 / 142 / 172
+     - A0's 3 / 2 / 1
+   * - Power, IR drop (estimates)
+     - not compared here
+     - 60.13 mW, 2.65%
+
+::
+
+    SIGNOFF OPEN rru_b0 (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every frozen item passes (6 of 6), and ``eco_cells`` is 110 of 300. The scan
+flush and the measurements passed on B0's netlist. ``make signoff`` ended with
+``signoff: rru OPEN`` and ``signoff: rru_b0 OPEN`` and failed, as it must
+while either level is open.
+
+Release bars
+------------
+
+``signoff run signoff/rru.toml -D variant=eco --release`` on A0's database::
+
+    SIGNOFF FAIL rru (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars leave nothing open, so the three slew pins fail there.

@@ -256,7 +256,9 @@ count after its first pass, and after later passes where a run reached them.
      - ``make signoff`` from a clean checkout: run 22's base layout again (the
        same database), the slew stage (59 cells added, 123 nets routed again
        with no marker left after eight passes), the threshold voltage stage,
-       GDS, views and a full ``signoff run`` on ``rru``
+       GDS, views and a full ``signoff run`` on ``rru``; then B0 on that
+       database, routed with no marker left (eight passes), and a full
+       ``signoff run`` on ``rru_b0`` (setup -576.7 ps)
      - 102,912
      - +6.5
      - 0

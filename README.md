@@ -35,12 +35,13 @@ which have the same footprint and pins. On that layout every setup, output
 and hold item passes at every corner in both modes (setup +6.5 ps at SS, hold
 +1.4 ps at FF), 7.15% of the cells are SLVT, the capacitance pin is gone, and
 routing, DRC and LVS stay clean. The slew pins fell from run 22's 182 to 3.
-`signoff/pending` lists them with their cause. B0 (run 23) was routed in
-detail on run 22's database with no router marker and every frozen item as in
-A0. Its netlist is proved equal to the B0 RTL and it adds 114 cells, but its
-new decision misses setup by 571.1 ps at SS and 82.7 ps at TT. Two faster
-forms of that decision break the limit of under 100 gates (runs/17). Neither
-revision is signed off.
+`signoff/pending` lists them with their cause. The same run built B0 on that
+database and routed it with no router marker and every frozen item as in A0.
+Its netlist is proved equal to the B0 RTL and it adds 110 cells, but its new
+decision misses setup by 576.7 ps at SS and 83.8 ps at TT, and it keeps A0's
+three slew pins: `SIGNOFF OPEN rru_b0 (not signed off): 27 passed; open:
+slack, electrical`. Two faster forms of that decision break the limit of
+under 100 gates (runs/17). Neither revision is signed off.
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -58,14 +59,14 @@ revision is signed off.
 | Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | runs 18, 21, 22 and 25, `signoff run` |
 | Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 25: setup +6.5 / +167.5 / +248.0 ps at SS / TT / FF, hold +1.4 ps least; 3 / 2 / 1 pins over the slew limit at SS / TT / FF, worst 344.6 ps, none over a capacitance limit. Port skew (38.0 ps) and clock slew (50.4 ps) met in both. Run 22: 182 / 142 / 172 slew pins and 1 capacitance pin | runs 22 and 25, `signoff run` |
 | Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.14 mW on the workload; IR 2.65% at most (18.5 mV) (estimates: the macro has a typical-only view) | run 25, `signoff run` |
-| B0 ECO size | at most 300 cells added or moved | 114 added (74 patch cells and 40 repair buffers), none moved or removed, no flop; 89 start cells with moved pins; proved equal to B0 over 4,936 endpoints; routed with no marker | run 23, on run 22's database, `signoff run` (`eco_cells`, `frozen`) |
-| B0 timing in sign-off | as A0 | setup -571.1 ps at SS (509 endpoints) and -82.7 ps at TT through the new decision, met at FF; hold +1.8 ps; A0's slew and capacitance pins | run 23, `signoff run signoff/rru_b0.toml` |
+| B0 ECO size | at most 300 cells added or moved | 110 added (the patch and its repair buffers), none moved, resized or removed, no flop; 89 start cells with moved pins; proved equal to B0 over 4,936 endpoints; routed with no marker | run 25, on run 25's A0 database, `signoff run` (`eco_cells`, `frozen`) |
+| B0 timing in sign-off | as A0 | setup -576.7 ps at SS (514 endpoints) and -83.8 ps at TT through the new decision, +175.2 ps at FF; hold +0.7 ps; A0's 3 / 2 / 1 slew pins | run 25, `signoff run signoff/rru_b0.toml` |
 
 Every run 18, 21, 22 and 25 figure comes from the RTL of commit 2156c02 and
 the flow of commit a260e83; run 22's from that layout and the ECO of commit
-4500164, run 25's from the same layout and the ECO of commit 3ae5189 (`make
-signoff` at commit 2b06ddf, pending list of commit a853cf3), and run 23's from
-run 22's database and the B0 scripts of commit a9565bd. Open items are listed
+4500164, run 25's from the same layout and the ECO of commit 3ae5189, with B0 from the
+B0 scripts of commit a9565bd (`make signoff` at commit 2b06ddf, pending lists of
+commits a853cf3 and f2b92bf), and run 23's from run 22's database. Open items are listed
 in `signoff/pending`, with their figures.
 
 ## Using the repository
