@@ -179,3 +179,7 @@ Release bars
     SIGNOFF FAIL rru (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The release bars leave nothing open, so the three slew pins fail there.
+
+``signoff run signoff/rru_b0.toml --release`` on B0's database::
+
+    SIGNOFF FAIL rru_b0 (not signed off): 28 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults

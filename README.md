@@ -69,6 +69,24 @@ B0 scripts of commit a9565bd (`make signoff` at commit 2b06ddf, pending lists of
 commits a853cf3 and f2b92bf), and run 23's from run 22's database. Open items are listed
 in `signoff/pending`, with their figures.
 
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) is the state that run 25 built with `make signoff`
+from a clean checkout: A0's database after the two-stage timing ECO, B0 as an
+ECO on it, and for each the GDS, abstract LEF, Liberty at SS and FF, netlist,
+SPEF and an SDC for each mode (`make views`, `make views-b0`). Neither level
+is signed off:
+
+- A0: `SIGNOFF OPEN rru (not signed off): 27 passed; open: electrical`. Open:
+  3 / 2 / 1 pins over the 320 ps slew limit at SS / TT / FF, on one net.
+- B0: `SIGNOFF OPEN rru_b0 (not signed off): 27 passed; open: slack,
+  electrical`. Open: setup -576.7 ps at SS and -83.8 ps at TT through the new
+  decision, and A0's slew pins.
+
+With the release bars (`signoff run --release`), which leave nothing open,
+both levels fail on those items (runs/25). The release goes on from these
+databases, the best routed ones, as the integration notes describe.
+
 ## Using the repository
 
 You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROAD
