@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
-	check-placed xprop function early early-b0 ci cts route finish eco eco-run eco-parasitics wire-growth views views-b0 views-write macro-liberty scan-flush \
+	check-placed xprop function early early-b0 ci cts route finish eco eco-run slew-pass eco-parasitics wire-growth views views-b0 views-write macro-liberty scan-flush \
 	measure measure-cells picture congestion-picture signoff signoff-a0 signoff-b0 signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-place b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
@@ -69,26 +69,32 @@ finish: route
 	$(ORFS) finish
 
 # Timing ECO on the finished database, in two stages
-# The slew stage (flow variant slew) buffers the nets with a pin over its slew
-# or capacitance limit, with every other net and cell held, and routes only
-# the nets that changed. The threshold voltage stage (flow variant eco) then
-# swaps LVT cells for SLVT twins of the same footprint, so no wire changes.
-# Each stage reads the sign-off command's own extraction of its start layout,
-# so that it repairs the slack and slew that sign-off will judge. The eco
-# variant's final database is A0's. Both run again only when the finished
-# database differs from the one that they started from (checksum in
-# start.sha256).
+# The slew stage buffers the nets with a pin over its slew or capacitance
+# limit, with every other net and cell held, and routes only the nets that
+# changed. Its first pass (flow variant slew) runs repair_design on them; its
+# second (flow variant slew2) splits by place the nets that sign-off's
+# extraction of the first pass still finds over a limit, and writes the first
+# pass's database as it is when there are none. The threshold voltage stage
+# (flow variant eco) then swaps LVT cells for SLVT twins of the same
+# footprint, so no wire changes. Each pass reads the sign-off command's own
+# extraction of its start layout, so that it repairs the slack and slew that
+# sign-off will judge. The eco variant's final database is A0's. The stages
+# run again when the finished database or a file of the ECO differs from the
+# ones they started from (checksums in start.sha256).
 ECO_RESULTS := $(WORK_HOME)/results/asap7/rru/eco
 SLEW_RESULTS := $(WORK_HOME)/results/asap7/rru/slew
+SLEW2_RESULTS := $(WORK_HOME)/results/asap7/rru/slew2
+ECO_INPUTS := flow/eco_slew.tcl flow/eco_vt.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/config.mk \
+	scripts/wire_growth.py
+ECO_STAMP = sha256sum $(RESULTS)/6_final.odb $(ECO_INPUTS)
 ECO_PARASITICS := build/signoff/eco_parasitics
 ORFS_ECO := $(ORFS) FLOW_VARIANT=eco
-ORFS_SLEW := $(ORFS) FLOW_VARIANT=slew
 ECO_SPEF = ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS)/parasitics/SS.spef) \
 	ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS)/parasitics/FF.spef)
 
 eco: finish
-	@if [ -s $(ECO_RESULTS)/6_final.gds ] && sha256sum $(RESULTS)/6_final.odb | cmp -s - $(ECO_RESULTS)/start.sha256; then \
-		echo "eco: $(ECO_RESULTS) was made from this finished database"; \
+	@if [ -s $(ECO_RESULTS)/6_final.gds ] && $(ECO_STAMP) | cmp -s - $(ECO_RESULTS)/start.sha256; then \
+		echo "eco: $(ECO_RESULTS) was made from this finished database and these ECO files"; \
 	else \
 		$(MAKE) --no-print-directory eco-run; \
 	fi
@@ -101,25 +107,42 @@ eco-parasitics: macro-liberty
 
 eco-run:
 	$(MAKE) --no-print-directory eco-parasitics EXTRACT_VARIANT=$(FLOW_VARIANT)
-	rm -rf $(SLEW_RESULTS) $(ECO_RESULTS)
-	mkdir -p $(SLEW_RESULTS) $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(SLEW_RESULTS)/6_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(SLEW_RESULTS)/6_0_start.sdc
-	cp $(RESULTS)/1_2_yosys.v $(SLEW_RESULTS)/1_2_yosys.v
-	$(ORFS_SLEW) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew $(ECO_SPEF)
-	$(MAKE) --no-print-directory wire-growth WIRE_RESULTS=$(SLEW_RESULTS) WIRE_LIST=$(SLEW_RESULTS)/grown.txt || \
-		{ $(ORFS_SLEW) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute \
-			ECO_REROUTE_NETS=$(abspath $(SLEW_RESULTS))/grown.txt && \
-		$(MAKE) --no-print-directory wire-growth WIRE_RESULTS=$(SLEW_RESULTS); }
+	rm -rf $(SLEW_RESULTS) $(SLEW2_RESULTS) $(ECO_RESULTS)
+	$(MAKE) --no-print-directory slew-pass SLEW_FROM=$(RESULTS) SLEW_TO=slew ECO_SLEW_MODE=repair \
+		SLEW_NETLIST=$(RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory eco-parasitics EXTRACT_VARIANT=slew
-	cp $(SLEW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(SLEW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	$(MAKE) --no-print-directory slew-pass SLEW_FROM=$(SLEW_RESULTS) SLEW_TO=slew2 ECO_SLEW_MODE=place \
+		SLEW_NETLIST=$(RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory eco-parasitics EXTRACT_VARIANT=slew2
+	mkdir -p $(ECO_RESULTS)
+	cp $(SLEW2_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(SLEW2_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt $(ECO_SPEF)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory wire-growth
-	sha256sum $(RESULTS)/6_final.odb > $(ECO_RESULTS)/start.sha256
+	$(ECO_STAMP) > $(ECO_RESULTS)/start.sha256
+
+# One pass of the slew stage, from the final database in SLEW_FROM to the flow
+# variant SLEW_TO, in ECO_SLEW_MODE, on the extraction in ECO_PARASITICS
+# make wire-growth then lists the nets that the pass made over 1.5 times and
+# 20 um longer, flow/eco_reroute.tcl routes them once more, and a second
+# wire-growth fails if any is still over.
+SLEW_TO_RESULTS = $(WORK_HOME)/results/asap7/rru/$(SLEW_TO)
+
+slew-pass:
+	rm -rf $(SLEW_TO_RESULTS)
+	mkdir -p $(SLEW_TO_RESULTS)
+	cp $(SLEW_FROM)/6_final.odb $(SLEW_TO_RESULTS)/6_0_start.odb
+	cp $(SLEW_FROM)/6_final.sdc $(SLEW_TO_RESULTS)/6_0_start.sdc
+	cp $(SLEW_NETLIST) $(SLEW_TO_RESULTS)/1_2_yosys.v
+	$(ORFS) FLOW_VARIANT=$(SLEW_TO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew \
+		ECO_SLEW_MODE=$(ECO_SLEW_MODE) $(ECO_SPEF)
+	$(MAKE) --no-print-directory wire-growth WIRE_RESULTS=$(SLEW_TO_RESULTS) WIRE_LIST=$(SLEW_TO_RESULTS)/grown.txt || \
+		{ $(ORFS) FLOW_VARIANT=$(SLEW_TO) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute \
+			ECO_REROUTE_NETS=$(abspath $(SLEW_TO_RESULTS))/grown.txt && \
+		$(MAKE) --no-print-directory wire-growth WIRE_RESULTS=$(SLEW_TO_RESULTS); }
 
 # Routed nets that an ECO stage made over 1.5 times and 20 um longer; fails if any
 # The slew stage routes such nets once more (flow/eco_reroute.tcl), from the

@@ -115,6 +115,14 @@ export ECO_SLEW_ROUNDS = 3
 export ECO_SLEW_LAYER_ADJUSTMENT = 0
 export ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_SLEW_GROUP_LOADS = 16
+# The first pass (ECO_SLEW_MODE = repair) runs repair_design. The second pass
+# (ECO_SLEW_MODE = place), on sign-off's extraction of the first pass's result,
+# splits each net still over a limit by place: loads grouped within a 40 um box,
+# each group behind a buffer fed from the driver through repeaters at most 60 um
+# apart. Run 25's three pins sat 124 um of routed wire from their repeater.
+export ECO_SLEW_MODE ?= repair
+export ECO_SLEW_GROUP_SPAN = 40
+export ECO_SLEW_LEG = 60
 
 # Threshold voltage ECO
 # Paths are swapped up to 10 ps of setup slack, since sign-off read 3 port paths

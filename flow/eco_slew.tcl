@@ -4,6 +4,19 @@
 # sign-off's extraction, with every other net and cell held as it is, and
 # routes again only the nets whose pins changed. The threshold voltage ECO
 # (flow/eco_vt.tcl) then runs on its result.
+#
+# ECO_SLEW_MODE chooses how a net is buffered:
+# - repair (the first pass): repair_design on the target nets; a net that it
+#   leaves as it was and that is still over a limit gets its loads split by
+#   count behind buffers.
+# - place (the second pass, on sign-off's extraction of the first pass's
+#   result): no repair_design. Each target net's loads are split by place, and
+#   each group's buffer is fed from the driver through repeaters, so that no
+#   leg of the net is longer than ECO_SLEW_LEG um. The pins that the first pass
+#   leaves over a limit are on nets that repair planned on estimated wires: in
+#   run 25, repair put one BUFx4f at the driver's end of a 201.5 um net, which
+#   then drove 164.6 um of routed wire and read 344.6 ps at SS in sign-off's
+#   extraction (47 ohm/um there, against the 32 ohm/um that repair assumes).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -83,18 +96,107 @@ remove_fillers
 set eco_slew_buffers 0
 
 # Halve a list of loads {iterm x y} across the longer side of their box until
-# no group has more than limit loads
-proc split_loads {loads limit} {
-  if {[llength $loads] <= $limit} { return [list $loads] }
+# no group has more than limit loads, and, with a span (DBU) above 0, until no
+# group's box is wider or taller than the span
+proc split_loads {loads limit {span 0}} {
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 1 || ([llength $loads] <= $limit && ($span <= 0 || max($width, $height) <= $span))} {
+    return [list $loads]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1] $limit] \
-    [split_loads [lrange $sorted $half end] $limit]]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $limit $span] \
+    [split_loads [lrange $sorted $half end] $limit $span]]
+}
+
+# Insert one ECO buffer on a timing net, in front of the given pins, at x y (um);
+# returns the new buffer's name, which is the given name with a number added
+# Without its own names the command crashes in this OpenROAD.
+proc eco_buffer {round sta_net pins x y} {
+  if {![llength $pins]} { error "eco_slew: a buffer on [get_full_name $sta_net] with no load pin" }
+  incr ::eco_slew_buffers
+  set buffer [insert_buffer -net $sta_net -load_pins $pins -buffer_cell $::env(ECO_SLEW_BUFFER) \
+    -location [list $x $y] -buffer_name eco_slew_buffer_${round}_$::eco_slew_buffers \
+    -net_name eco_slew_net_${round}_$::eco_slew_buffers]
+  return [get_full_name $buffer]
+}
+
+# Split a net's loads into groups (split_loads), each behind a buffer; returns
+# the number of groups
+# By count (span 0): each group's buffer stands at the group's centre, or
+# beside the driver when there is one group. By place (span above 0): each
+# group's buffer stands at the group's centre, unless one group lies within
+# the span of the driver (beside the driver then), and repeaters at equal
+# steps between the driver and the buffer keep each leg under ECO_SLEW_LEG um.
+proc split_net {round name span} {
+  global block
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    puts "eco_slew: round $round, $name is over a limit and has no cell driver or no load"
+    return 0
+  }
+  set sta_net [get_nets $name]
+  if {[llength $sta_net] != 1} { error "eco_slew: $name names [llength $sta_net] timing nets" }
+  set sta_pins {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    dict set sta_pins [get_full_name $pin] $pin
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set leg [ord::microns_to_dbu $::env(ECO_SLEW_LEG)]
+  set groups [split_loads $loads $::env(ECO_SLEW_GROUP_LOADS) $span]
+  set repeaters 0
+  foreach group $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $sta_pins $pin_name]} { error "eco_slew: no timing pin $pin_name on $name" }
+      lappend pins [dict get $sta_pins $pin_name]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {[llength $groups] == 1 && ($span <= 0 || $distance <= $span)} {
+      set centre_x $driver_x
+      set centre_y $driver_y
+      set distance 0
+    }
+    set buffer [eco_buffer $round $sta_net $pins \
+      [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+    if {$span <= 0} continue
+    # Repeaters from the buffer back to the driver, each in front of the last
+    set legs [expr {int(ceil(double($distance) / $leg))}]
+    for {set step [expr {$legs - 1}]} {$step >= 1} {incr step -1} {
+      set x [expr {$driver_x + ($centre_x - $driver_x) * $step / $legs}]
+      set y [expr {$driver_y + ($centre_y - $driver_y) * $step / $legs}]
+      set input [get_pins -quiet $buffer/A]
+      if {[llength $input] != 1} { error "eco_slew: no input pin A on $buffer" }
+      set buffer [eco_buffer $round $sta_net $input \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr repeaters
+    }
+  }
+  puts "eco_slew: round $round, $name: [llength $loads] loads split into [llength $groups] groups,\
+    each behind a buffer ($::env(ECO_SLEW_BUFFER)), with $repeaters repeaters"
+  return [llength $groups]
 }
 
 # Buffer the given nets alone, legalize the new cells, drop the wires of every
@@ -105,80 +207,39 @@ proc split_loads {loads limit} {
 # and so a clock wire: the nets that registers drive are buffered instead.
 proc repair_round {round nets} {
   global block before masters
-  set free_nets [get_nets $nets]
-  set free_cells [get_cells -of_objects [get_pins -of_objects $free_nets]]
-  set_dont_touch [get_nets *]
-  unset_dont_touch $free_nets
-  set_dont_touch [get_cells *]
-  unset_dont_touch $free_cells
-  set_dont_use [get_lib_cells {*/SDF* */DFF* */ICG* */DHL* */DLL* */ASYNC*}]
-  repair_design -verbose \
-    -slew_margin $::env(ECO_SLEW_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_CAP_MARGIN)
-  unset_dont_touch [get_cells *]
-  unset_dont_touch [get_nets *]
+  if {$::env(ECO_SLEW_MODE) eq "place"} {
+    # Every net over a limit is split by place
+    foreach name $nets {
+      split_net $round $name [ord::microns_to_dbu $::env(ECO_SLEW_GROUP_SPAN)]
+    }
+  } else {
+    set free_nets [get_nets $nets]
+    set free_cells [get_cells -of_objects [get_pins -of_objects $free_nets]]
+    set_dont_touch [get_nets *]
+    unset_dont_touch $free_nets
+    set_dont_touch [get_cells *]
+    unset_dont_touch $free_cells
+    set_dont_use [get_lib_cells {*/SDF* */DFF* */ICG* */DHL* */DLL* */ASYNC*}]
+    repair_design -verbose \
+      -slew_margin $::env(ECO_SLEW_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_CAP_MARGIN)
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
 
-  # A net that repair left as it was and that is still over a limit is split
-  # by place: its loads are halved across the longer side of their box until
-  # no group has more than ECO_SLEW_GROUP_LOADS loads, and each group gets an
-  # ECO_SLEW_BUFFER at its centre, so the driver sees only the buffers (one
-  # group takes its buffer beside the driver)
-  # Repair plans its buffers on estimated wires, and judges a driver's
-  # capacitance without the routed wire: in run 24's first trial it left the
-  # 113 loads of net18728 at 389 ps and _129188_/Y at 23.23 fF against 23.04 fF.
-  lassign [violating_nets] pins over
-  foreach name $over {
-    if {$name ni $nets} continue
-    set net [$block findNet $name]
-    if {[eco_net_shape $net] ne [dict get $before $name]} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list $iterm $x $y]
-      }
+    # A net that repair left as it was and that is still over a limit is split
+    # by count: its loads are halved across the longer side of their box until
+    # no group has more than ECO_SLEW_GROUP_LOADS loads, and each group gets an
+    # ECO_SLEW_BUFFER at its centre, so the driver sees only the buffers (one
+    # group takes its buffer beside the driver)
+    # Repair plans its buffers on estimated wires, and judges a driver's
+    # capacitance without the routed wire: in run 24's first trial it left the
+    # 113 loads of net18728 at 389 ps and _129188_/Y at 23.23 fF against 23.04 fF.
+    lassign [violating_nets] pins over
+    foreach name $over {
+      if {$name ni $nets} continue
+      if {[eco_net_shape [$block findNet $name]] ne [dict get $before $name]} continue
+      puts "eco_slew: round $round, $name left by repair and still over a limit"
+      split_net $round $name 0
     }
-    if {$driver eq "" || ![llength $loads]} {
-      puts "eco_slew: round $round, $name is over a limit and has no cell driver or no load"
-      continue
-    }
-    set sta_net [get_nets $name]
-    if {[llength $sta_net] != 1} { error "eco_slew: $name names [llength $sta_net] timing nets" }
-    set sta_pins {}
-    foreach pin [get_pins -of_objects $sta_net] {
-      dict set sta_pins [get_full_name $pin] $pin
-    }
-    set groups [split_loads $loads $::env(ECO_SLEW_GROUP_LOADS)]
-    foreach group $groups {
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        lassign $load iterm x y
-        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        if {![dict exists $sta_pins $pin_name]} { error "eco_slew: no timing pin $pin_name on $name" }
-        lappend pins [dict get $sta_pins $pin_name]
-        incr sum_x $x
-        incr sum_y $y
-      }
-      if {[llength $groups] == 1} {
-        lassign [$driver getLocation] sum_x sum_y
-        set count 1
-      } else {
-        set count [llength $group]
-      }
-      set x [ord::dbu_to_microns [expr {$sum_x / $count}]]
-      set y [ord::dbu_to_microns [expr {$sum_y / $count}]]
-      # Without its own names the command crashes in this OpenROAD
-      incr ::eco_slew_buffers
-      insert_buffer -net $sta_net -load_pins $pins -buffer_cell $::env(ECO_SLEW_BUFFER) \
-        -location [list $x $y] -buffer_name eco_slew_buffer_${round}_$::eco_slew_buffers \
-        -net_name eco_slew_net_${round}_$::eco_slew_buffers
-    }
-    puts "eco_slew: round $round, $name left by repair and still over a limit:\
-      [llength $loads] loads split into [llength $groups] groups, each behind a buffer ($::env(ECO_SLEW_BUFFER))"
   }
 
   # Cells new or resized in this round
