@@ -7,13 +7,16 @@ its abstract LEF and time it from its Liberty views, one for the slow corner and
 one for the fast corner. Signals inside the block route on M2 to M7, and M8 and
 M9 carry its power grid.
 
-The block is not signed off. Run 25 is what ``make signoff`` now builds and
-signs off: run 18's routed layout, rebuilt from a clean checkout, after the
-timing ECO (``make eco``). Its slew stage buffers only the nets over the slew
+The block is not signed off. Run 25 is what ``make signoff`` built at commit
+2b06ddf and signed off: run 18's routed layout, rebuilt from a clean checkout,
+after the timing ECO (``make eco``). Its slew stage buffers only the nets over the slew
 or capacitance limit and routes only those, and its threshold voltage stage
 swaps LVT cells for SLVT twins of the same footprint. It is clean in routing,
 DRC and LVS, and meets setup and hold at every corner in both modes, but 3
-pins on one net exceed the slew limit (see Status). The measured figures in the other sections
+pins on one net exceed the slew limit (see Status). Since then the slew stage
+has a second pass, which splits by place the nets that the first pass leaves
+over a limit; its result on a full build from a clean checkout is recorded in
+the runs, and until then the figures here are run 25's. The measured figures in the other sections
 come from run 09, which was made with the RTL of commit 01e1a9a and the flow of
 commit a7ed56b, unless a table names another source. Use the views of run 25
 for floorplanning and timing budgets, not as a layout to tape out.
