@@ -2,33 +2,33 @@ name,figure,value
 rru,bench_cycles,2936
 rru,bench_full_replay_cycles,32
 rru,bench_latency_excess_cycles,0
-rru,cell_area_um2,11016.4
+rru,cell_area_um2,11016.9
 rru,core_area_um2,24467.1
 rru,die_area_um2,25918.8
 rru,excepted_endpoints,1352
 rru,exceptions,16
-rru,hold_slack_ns,0.001446
+rru,hold_slack_ns,0.000826
 rru,max_delays_ns,13.676
 rru,period_ns,1.176
 rru,power_mw,60.1404
-rru,setup_slack_ns,0.00645
+rru,setup_slack_ns,0.005484
 rru,synth_cells,102912
 rru,timed_endpoints,18133
-rru,wire_length_um,930801
+rru,wire_length_um,930775
 rru_b0,bench_cycles,2942
 rru_b0,bench_full_replay_cycles,32
 rru_b0,bench_latency_excess_cycles,0
-rru_b0,cell_area_um2,11031.6
+rru_b0,cell_area_um2,11032.1
 rru_b0,core_area_um2,24467.1
 rru_b0,die_area_um2,25918.8
 rru_b0,eco_cells,110
 rru_b0,excepted_endpoints,1352
 rru_b0,exceptions,16
-rru_b0,hold_slack_ns,0.000728
+rru_b0,hold_slack_ns,0.000306
 rru_b0,max_delays_ns,13.676
 rru_b0,period_ns,1.176
-rru_b0,power_mw,60.1324
-rru_b0,setup_slack_ns,-0.576649
+rru_b0,power_mw,60.1325
+rru_b0,setup_slack_ns,-0.575132
 rru_b0,synth_cells,102268
 rru_b0,timed_endpoints,18133
-rru_b0,wire_length_um,932861
+rru_b0,wire_length_um,932854

@@ -11,9 +11,9 @@ port on `fabric_clk` at 400 MHz.
 
 ![Routed rru, flops coloured by unit, macros in black](doc/placed.png)
 
-The picture is the routed layout of run 25, `make signoff` from a clean
-checkout: run 18's layout rebuilt (RTL of commit 2156c02, flow of commit
-a260e83) and the timing ECO of commit 3ae5189, variant `eco`: flops of `rru_smap` blue, `rru_replay_merge`
+The picture is the routed layout of run 26, `make signoff` from a clean
+checkout at commit 0b48ad3: run 18's layout rebuilt (RTL of commit 2156c02, flow of commit
+a260e83) and the timing ECO with the slew stage's two passes, variant `eco` (`make picture`): flops of `rru_smap` blue, `rru_replay_merge`
 orange, `rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl` purple,
 registers and AHB slave pink and grey, other cells light grey. Hatched rows
 hold only filler. The count, share and map registers stand in tag slices under
