@@ -7,19 +7,17 @@ its abstract LEF and time it from its Liberty views, one for the slow corner and
 one for the fast corner. Signals inside the block route on M2 to M7, and M8 and
 M9 carry its power grid.
 
-The block is not signed off. Run 25 is what ``make signoff`` built at commit
-2b06ddf and signed off: run 18's routed layout, rebuilt from a clean checkout,
-after the timing ECO (``make eco``). Its slew stage buffers only the nets over the slew
-or capacitance limit and routes only those, and its threshold voltage stage
-swaps LVT cells for SLVT twins of the same footprint. It is clean in routing,
-DRC and LVS, and meets setup and hold at every corner in both modes, but 3
-pins on one net exceed the slew limit (see Status). Since then the slew stage
-has a second pass, which splits by place the nets that the first pass leaves
-over a limit; its result on a full build from a clean checkout is recorded in
-the runs, and until then the figures here are run 25's. The measured figures in the other sections
+A0 is signed off. Run 26 is what ``make signoff`` built at commit 0b48ad3
+from a clean checkout and signed off: run 18's routed layout, rebuilt, after
+the timing ECO (``make eco``). Its slew stage buffers only the nets over the
+slew or capacitance limit and routes only those, in two passes, and its
+threshold voltage stage swaps LVT cells for SLVT twins of the same footprint.
+It is clean in routing, DRC and LVS, and meets setup, hold, slew and
+capacitance at every corner in both modes (see Status). B0 is not signed off
+(see Revision B0). The measured figures in the other sections
 come from run 09, which was made with the RTL of commit 01e1a9a and the flow of
-commit a7ed56b, unless a table names another source. Use the views of run 25
-for floorplanning and timing budgets, not as a layout to tape out.
+commit a7ed56b, unless a table names another source. The views of run 26 are
+A0's hand-off views.
 
 Pins
 ----
@@ -356,13 +354,15 @@ Revision B0
 
 B0 changes one recovery rule in ``rru_replay_ctrl`` as an ECO on the routed A0
 database. The ports, their widths and their timing budgets are those of A0, so
-you integrate B0 with the same pins, grid and constraints. Run 25 (``make
+you integrate B0 with the same pins, grid and constraints. Run 26 (``make
 signoff`` from a clean checkout) routed B0 on A0's database of the same run
 with no router marker, and its sign-off found every frozen item as in A0. B0
-misses setup by 576.7 ps at the slow corner and 83.8 ps at the typical one, on
-the path through its new decision into the speculative map, and keeps A0's
-three slew pins, so it is not signed off ("SIGNOFF OPEN rru_b0 (not signed
-off): 27 passed; open: slack, electrical").
+misses setup by 575.1 ps at the slow corner and 82.8 ps at the typical one, on
+the path through its new decision into the speculative map, so it is not
+signed off ("SIGNOFF OPEN rru_b0 (not signed off): 28 passed; open: slack").
+Its slew and capacitance items pass, as in A0. Use B0's views for
+floorplanning and timing budgets, not as a layout to tape out, until that path
+is closed.
 
 .. list-table::
    :header-rows: 1
@@ -393,11 +393,10 @@ gives the rule in full.
 Status
 ------
 
-Run 25, ``make signoff`` from a clean checkout, ended with the verdict
-"SIGNOFF OPEN rru (not signed off): 27 passed; open: electrical". Only the
-three slew pins below are open. The figures that matter most to you are from
-run 25 (RTL of commit 2156c02, flow of commit a260e83, ECO of commit 3ae5189,
-variant ``eco``) unless the row names another source.
+Run 26, ``make signoff`` from a clean checkout, ended with the verdict
+"SIGNOFF PASS rru: 28 passed" for A0. The figures that matter most to you are
+from run 26 (RTL of commit 2156c02, flow of commit a260e83, ECO of commit
+0b48ad3, variant ``eco``) unless the row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -410,42 +409,42 @@ variant ``eco``) unless the row names another source.
      - Outline fixed at RTL freeze
    * - Logic cells at synthesis
      - 93,023 (102,912 with buffers and ties)
-     - Run 11's synthesis of the RTL of commit 2156c02, which runs 18 to 25
+     - Run 11's synthesis of the RTL of commit 2156c02, which runs 18 to 26
        reuse, ``signoff run --only size``
    * - Standard cells routed, utilization
-     - 104,154, 47.91% of the core with taps and macros; 7,443 SLVT (7.15%),
+     - 104,159, 47.91% of the core with taps and macros; 7,441 SLVT (7.14%),
        23 RVT, the rest LVT
-     - Run 25, routed database, ``make measure``
+     - Run 26, routed database, ``make measure``
    * - Setup, func
-     - +6.5 ps at SS, +167.5 ps at TT, +248.0 ps at FF
-     - Run 25, ``signoff run``
+     - +5.5 ps at SS, +167.7 ps at TT, +247.7 ps at FF
+     - Run 26, ``signoff run``
    * - Output setup at SS
-     - +16.5 ps (``rn_lkp_share``)
-     - Run 25, ``signoff run``
+     - +17.1 ps (``rn_lkp_share``)
+     - Run 26, ``signoff run``
    * - Hold
-     - Met, +1.4 ps at the least, on a scan input at FF
-     - Run 25, ``signoff run``
+     - Met, +0.8 ps at the least, on a scan input at FF
+     - Run 26, ``signoff run``
    * - core_clk skew at the flops, SS / FF
      - 75.1 / 47.3 ps
-     - Run 25, ``make measure``
+     - Run 26, ``make measure``
    * - Port register skew and clock slew
-     - Met at every corner, port skew 38.0 ps, clock slew 50.4 ps at TT
-     - Run 25, ``signoff run``
+     - Met at every corner, port skew 37.9 ps at SS, clock slew 50.4 ps at TT
+     - Run 26, ``signoff run``
    * - Slew and capacitance
-     - 3 / 2 / 1 pins over 320 ps at SS / TT / FF, worst 344.6 ps, all on the
-       net of ``_150206_/A``, which one repeater drives over 164.6 um; no pin
-       over its capacitance limit
-     - Run 25, ``signoff run``
+     - No pin over 320 ps or over its capacitance limit at any corner; worst
+       slew 319.9 ps at SS (``_102957_/A``), within 0.2 ps of the limit; worst
+       capacitance 19.93 fF against 23.04 fF
+     - Run 26, ``signoff run``
    * - Routing, DRC, LVS
      - No router marker, short or open; the deck's rules clean; no LVS short
        or open
-     - Run 25, ``signoff run``
+     - Run 26, ``signoff run``
    * - IR drop
      - 2.65% at most, 18.5 mV (an estimate: the macro has a typical-only view)
-     - Run 25, ``signoff run``
+     - Run 26, ``signoff run``
    * - Power on the workload at TT
      - 60.14 mW (an estimate, for the same reason)
-     - Run 25, ``signoff run``
+     - Run 26, ``signoff run``
 
 Before the ECO, run 21's layout missed setup by 91.7 ps at SS and output setup
 by 35.2 ps, with 330 pins over the slew limit. The views of ``make views``

@@ -126,7 +126,59 @@ are the same in both runs.
 Routing, DRC, LVS, slack (36 of 36 items), clocks, power, IR, bench, coverage,
 mutants, gate-level simulation and every other group passed.
 
-The worst slew pin at SS, ``_102957_/A``, is 0.1 ps under the limit; the
+The worst slew pin at SS, ``_102957_/A``, is within 0.2 ps of the limit; the
 second pass did not target it, since it was under the limit in the first
 pass's extraction too (319.3 ps before the threshold voltage stage). A change
 of extraction or of a neighbouring wire could take it over.
+
+B0
+--
+
+``make signoff`` then built B0 on A0's final database of this run, with the
+same B0 scripts as run 25 (commit a9565bd, routing step of commit 98ee9d7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 25
+     - Run 26
+   * - Cells added, moved, removed, resized; flops
+     - 110, 0, 0, 0; 0 (89 start cells with moved pins)
+     - 110, 0, 0, 0; 0 (89 start cells with moved pins)
+   * - Proof
+     - ABC, 4,936 endpoints equal to B0
+     - ABC, 4,936 endpoints equal to B0
+   * - Routing
+     - 443 nets rerouted, 177 destroyed; 0 markers after eight passes
+     - 374 nets rerouted, 177 destroyed; markers 1,441, 324, 311, 22, 3, 3,
+       0 in 30 minutes at 8 threads; 0 on the nets of the change
+   * - Setup at SS / TT / FF
+     - -576.7 / -83.8 / +175.2 ps
+     - -575.1 / -82.8 / +175.6 ps (513 endpoints at SS, 243 at TT), all
+       from ``u_ctrl.request_group_q[3]``
+   * - Hold, least
+     - +0.7 ps
+     - +0.3 ps (FF, a scan path)
+   * - Slew pins at SS / TT / FF
+     - A0's 3 / 2 / 1
+     - 0 / 0 / 0, worst 319.9 ps at SS as in A0
+   * - Power, IR drop (estimates)
+     - 60.13 mW, 2.65%
+     - 60.13 mW, 2.65%
+   * - Cells, utilization (``make measure``)
+     - not compared here
+     - 104,269 standard cells, 7,441 SLVT, 47.97%
+
+::
+
+    SIGNOFF OPEN rru_b0 (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Every frozen item passes (6 of 6; 9 macros and 591 clock cells with 4,883
+sinks compared by ``eco/b0_frozen.py``, 0 new flops on the tree), and
+``eco_cells`` is 110 of 300. The scan flush passed on all 8 chains of B0's
+netlist, and the measurements ran. ``make signoff`` ended with ``signoff: rru
+PASS`` (read from the report of the hand run above, which had replaced the
+first one's) and ``signoff: rru_b0 OPEN``, and failed, as it must while
+either level is open. B0's only open item is the setup miss through its new
+decision, which runs 17 and 19 describe; A0's slew pins no longer come with it.

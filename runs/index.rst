@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12, 18 to 22, 24 and 25. Hold is the worst
-hold slack at the fast corner there (for runs 18 to 22, 24 and 25, the least over every corner). The DRC column gives the detailed router's own marker
+after extraction from the routed layout for runs 09, 12, 18 to 22 and 24 to 26. Hold is the worst
+hold slack at the fast corner there (for runs 18 to 22 and 24 to 26, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -267,3 +267,18 @@ count after its first pass, and after later passes where a run reached them.
      - 3,777 (0 after the eighth)
      - 11,016
 
+   * - `26 <26-slew-split.rst>`_
+     - ``make signoff`` from a clean checkout with the slew stage's second
+       pass: run 22's base layout again (the same database), the first pass
+       as in run 25, the second (5 cells added, 7 nets routed again with no
+       marker left after seven passes), the threshold voltage stage, views and
+       a full ``signoff run`` on ``rru`` (PASS); then B0 on that database,
+       routed with no marker left (seven passes), and a full ``signoff run``
+       on ``rru_b0`` (setup -575.1 ps)
+     - 102,912
+     - +5.5
+     - 0
+     - +0.8
+     - 0 (the ECO's nets)
+     - 3,777 and 259, in the two passes (0 after the eighth and the seventh)
+     - 11,017

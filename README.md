@@ -21,27 +21,29 @@ the north pins, and the nine SRAMs in a row along the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. A0's only misses are 3 pins over the 320 ps
-slew limit at SS (2 at TT, 1 at FF), all on one net; sign-off's verdict on A0
-is `SIGNOFF OPEN rru (not signed off): 27 passed; open: electrical` (run 25).
-Run 25 rebuilt A0 by `make signoff` from a clean checkout: the base layout came
-out byte for byte equal to run 22's (run 18's tag-band placement routed with
-no router marker, setup -91.7 ps at SS). The timing ECO (`make eco`) then
-works in two stages. The slew stage buffers only the nets that sign-off's
-extraction finds over the slew or capacitance limit, with every other net and
-cell held, and routes only the nets it changed. The threshold voltage stage
-swaps LVT cells on paths under 10 ps of setup slack for their SLVT twins,
-which have the same footprint and pins. On that layout every setup, output
-and hold item passes at every corner in both modes (setup +6.5 ps at SS, hold
-+1.4 ps at FF), 7.15% of the cells are SLVT, the capacitance pin is gone, and
-routing, DRC and LVS stay clean. The slew pins fell from run 22's 182 to 3.
-`signoff/pending` lists them with their cause. The same run built B0 on that
-database and routed it with no router marker and every frozen item as in A0.
-Its netlist is proved equal to the B0 RTL and it adds 110 cells, but its new
-decision misses setup by 576.7 ps at SS and 83.8 ps at TT, and it keeps A0's
-three slew pins: `SIGNOFF OPEN rru_b0 (not signed off): 27 passed; open:
-slack, electrical`. Two faster forms of that decision break the limit of
-under 100 gates (runs/17). Neither revision is signed off.
+A0 is **signed off**: `SIGNOFF PASS rru: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record` (run 26). B0 is **not signed off**:
+`SIGNOFF OPEN rru_b0 (not signed off): 28 passed; open: slack`, with setup
+missed by 575.1 ps at SS and 82.8 ps at TT through its new decision.
+
+Run 26 rebuilt A0 by `make signoff` from a clean checkout at commit 0b48ad3:
+the base layout came out byte for byte equal to runs 22 and 25 (run 18's
+tag-band placement routed with no router marker, setup -91.7 ps at SS). The
+timing ECO (`make eco`) then works in two stages. The slew stage buffers only
+the nets that sign-off's extraction finds over the slew or capacitance limit,
+with every other net and cell held, and routes only the nets it changed: a
+first pass by `repair_design`, and a second that splits by place the nets
+still over a limit in sign-off's extraction of the first pass (5 cells added
+in run 26). The threshold voltage stage swaps LVT cells on paths under 10 ps
+of setup slack for their SLVT twins, which have the same footprint and pins.
+On that layout every setup, output, hold, slew and capacitance item passes at
+every corner in both modes (setup +5.5 ps at SS, hold +0.8 ps at FF, worst
+slew 319.9 ps against 320 ps), 7.14% of the cells are SLVT, and routing, DRC
+and LVS stay clean. The same run built B0 on that database and routed it with
+no router marker and every frozen item as in A0. Its netlist is proved equal
+to the B0 RTL and it adds 110 cells, but its new decision misses setup, the
+one item `signoff/pending` lists. Two faster forms of that decision break the
+limit of under 100 gates (runs/17).
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -50,24 +52,25 @@ under 100 gates (runs/17). Neither revision is signed off.
 | Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 10e0a96 |
 | Coverage | 90% of lines and branches | 99.15% and 99.10% | `signoff --only coverage`, commit 10e0a96 |
 | Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 93,023 logic cells (102,912 with buffers and ties), passing; 98,801 for run 09's RTL | synthesis of run 11, RTL of commit 2156c02 with the reset copies, `signoff run --only size` |
-| Utilization | 48% at floorplan | 47.9% at floorplan, 47.91% routed and after the ECO | run 08, run 25 routed, `scripts/measure_cells.py` |
-| core_clk setup at SS | met after extraction | +6.5 ps after the ECO (the base layout before it: -91.7 ps, TNS -20.94 ns) | run 25, `signoff run`, `make signoff` at commit 2b06ddf |
-| Hold at FF | met after extraction | +1.4 ps after the ECO (+5.9 ps before it) | runs 21 and 25, `signoff run` |
-| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 75.1 / 47.3 ps, fabric_clk 17.8 / 7.9 ps; SRAM clocks 354 to 372 ps at SS, against the flops' mean of 367 | run 25 routed database, extracted, `scripts/measure_clocks.py` |
-| SLVT share | at most 25% | 7.15% of cells (7,443), 9.47% of cell area; 23 RVT cells | run 25 routed database, `scripts/measure_cells.py` |
-| Scan | 8 chains under 600 flops | 7 of 581 to 583, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh`, runs 18, 20, 22 and 25 |
-| Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | runs 18, 21, 22 and 25, `signoff run` |
-| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 25: setup +6.5 / +167.5 / +248.0 ps at SS / TT / FF, hold +1.4 ps least; 3 / 2 / 1 pins over the slew limit at SS / TT / FF, worst 344.6 ps, none over a capacitance limit. Port skew (38.0 ps) and clock slew (50.4 ps) met in both. Run 22: 182 / 142 / 172 slew pins and 1 capacitance pin | runs 22 and 25, `signoff run` |
-| Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.14 mW on the workload; IR 2.65% at most (18.5 mV) (estimates: the macro has a typical-only view) | run 25, `signoff run` |
-| B0 ECO size | at most 300 cells added or moved | 110 added (the patch and its repair buffers), none moved, resized or removed, no flop; 89 start cells with moved pins; proved equal to B0 over 4,936 endpoints; routed with no marker | run 25, on run 25's A0 database, `signoff run` (`eco_cells`, `frozen`) |
-| B0 timing in sign-off | as A0 | setup -576.7 ps at SS (514 endpoints) and -83.8 ps at TT through the new decision, +175.2 ps at FF; hold +0.7 ps; A0's 3 / 2 / 1 slew pins | run 25, `signoff run signoff/rru_b0.toml` |
+| Utilization | 48% at floorplan | 47.9% at floorplan, 47.91% routed and after the ECO | run 08, run 26 routed, `scripts/measure_cells.py` |
+| core_clk setup at SS | met after extraction | +5.5 ps after the ECO (the base layout before it: -91.7 ps, TNS -20.94 ns) | run 26, `signoff run`, `make signoff` at commit 0b48ad3 |
+| Hold at FF | met after extraction | +0.8 ps after the ECO (+5.9 ps before it) | runs 21 and 26, `signoff run` |
+| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 75.1 / 47.3 ps, fabric_clk 17.8 / 7.9 ps | run 26 routed database, extracted, `make measure` |
+| SLVT share | at most 25% | 7.14% of cells (7,441), 9.47% of cell area; 23 RVT cells | run 26 routed database, `scripts/measure_cells.py` |
+| Scan | 8 chains under 600 flops | 7 of 581 to 583, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh`, runs 18, 20, 22, 25 and 26 |
+| Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | runs 18, 21, 22, 25 and 26, `signoff run` |
+| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 26: setup +5.5 / +167.7 / +247.7 ps at SS / TT / FF, hold +0.8 ps least; no pin over the slew limit (worst 319.9 / 311.6 / 318.6 ps at SS / TT / FF) or a capacitance limit. Port skew (37.9 ps) and clock slew (50.4 ps) met in both. Run 25: 3 / 2 / 1 slew pins; run 22: 182 / 142 / 172 and 1 capacitance pin | runs 22, 25 and 26, `signoff run` |
+| Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.14 mW on the workload; IR 2.65% at most (18.5 mV) (estimates: the macro has a typical-only view) | run 26, `signoff run` |
+| B0 ECO size | at most 300 cells added or moved | 110 added (the patch and its repair buffers), none moved, resized or removed, no flop; 89 start cells with moved pins; proved equal to B0 over 4,936 endpoints; routed with no marker | run 26, on run 26's A0 database, `signoff run` (`eco_cells`, `frozen`) |
+| B0 timing in sign-off | as A0 | setup -575.1 ps at SS (513 endpoints) and -82.8 ps at TT through the new decision, +175.6 ps at FF; hold +0.3 ps; no slew or capacitance pin | run 26, `signoff run signoff/rru_b0.toml` |
 
-Every run 18, 21, 22 and 25 figure comes from the RTL of commit 2156c02 and
-the flow of commit a260e83; run 22's from that layout and the ECO of commit
-4500164, run 25's from the same layout and the ECO of commit 3ae5189, with B0 from the
-B0 scripts of commit a9565bd (`make signoff` at commit 2b06ddf, pending lists of
-commits a853cf3 and f2b92bf), and run 23's from run 22's database. Open items are listed
-in `signoff/pending`, with their figures.
+Every run 18, 21, 22, 25 and 26 figure comes from the RTL of commit 2156c02
+and the flow of commit a260e83; run 22's from that layout and the ECO of commit
+4500164, run 25's from the same layout and the ECO of commit 3ae5189, and run
+26's from the same layout and the ECO of commit 0b48ad3, with B0 from the B0
+scripts of commit a9565bd (`make signoff` at commit 0b48ad3, pending list of
+commit 5792fe5). Open items are listed in `signoff/pending`, with their
+figures.
 
 ## Release 1.0
 
