@@ -182,3 +182,20 @@ PASS`` (read from the report of the hand run above, which had replaced the
 first one's) and ``signoff: rru_b0 OPEN``, and failed, as it must while
 either level is open. B0's only open item is the setup miss through its new
 decision, which runs 17 and 19 describe; A0's slew pins no longer come with it.
+
+Release bars
+------------
+
+Both were run in the clone at commit 3c7286b, which changes no input of the
+flow, side by side, each with an ``--out`` of its own.
+
+``signoff run signoff/rru.toml -D variant=eco --release`` on A0's database::
+
+    SIGNOFF PASS rru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/rru_b0.toml --release`` on B0's database::
+
+    SIGNOFF FAIL rru_b0 (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults
+
+B0's slack group fails on setup at SS and TT (34 of 36 items), the two rows
+that ``signoff/pending`` lists; the release bars leave nothing open.

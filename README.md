@@ -74,21 +74,22 @@ figures.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) is the state that run 25 built with `make signoff`
-from a clean checkout: A0's database after the two-stage timing ECO, B0 as an
-ECO on it, and for each the GDS, abstract LEF, Liberty at SS and FF, netlist,
-SPEF and an SDC for each mode (`make views`, `make views-b0`). Neither level
-is signed off:
+Release 1.0 (tag `v1.0`) is the state that run 26 built with `make signoff`
+from a clean checkout at commit 0b48ad3: A0's database after the two-stage
+timing ECO, B0 as an ECO on it, and for each the GDS, abstract LEF, Liberty at
+SS and FF, netlist, SPEF and an SDC for each mode (`make views`, `make
+views-b0`).
 
-- A0: `SIGNOFF OPEN rru (not signed off): 27 passed; open: electrical`. Open:
-  3 / 2 / 1 pins over the 320 ps slew limit at SS / TT / FF, on one net.
-- B0: `SIGNOFF OPEN rru_b0 (not signed off): 27 passed; open: slack,
-  electrical`. Open: setup -576.7 ps at SS and -83.8 ps at TT through the new
-  decision, and A0's slew pins.
+- A0 is signed off: `SIGNOFF PASS rru: 28 passed`, and with the release bars
+  (`signoff run --release`, which leave nothing open) `SIGNOFF PASS rru: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+- B0 is not signed off: `SIGNOFF OPEN rru_b0 (not signed off): 28 passed;
+  open: slack`. Open: setup -575.1 ps at SS and -82.8 ps at TT through the new
+  decision. With the release bars it fails on that item alone: `SIGNOFF FAIL
+  rru_b0 (not signed off): 29 passed; failed: slack`.
 
-With the release bars (`signoff run --release`), which leave nothing open,
-both levels fail on those items (runs/25). The release goes on from these
-databases, the best routed ones, as the integration notes describe.
+B0 goes out from its routed database of run 26, the best one, as the
+integration notes describe (runs/26).
 
 ## Using the repository
 
