@@ -1,5 +1,5 @@
 Run 26: make signoff with the slew stage's second pass
-=====================================================
+======================================================
 
 What was run
 ------------
@@ -17,7 +17,7 @@ repeater beside the driver's end of a 201.5 um net, which then drove 164.6 um
 of routed wire (sign-off's extraction gives that wire about 47 ohm/um, against
 the 32 ohm/um that repair assumes).
 
-While the threshold voltage stage's views were written, an electrical-only run
+While A0's views were written, an electrical-only run
 on A0's final database (``signoff run signoff/rru.toml -D variant=eco --only
 electrical``) found no pin over a limit and failed only on the six pending rows
 of run 25's slew pins, under which nothing failed any more. The rows were
@@ -31,8 +31,8 @@ B0's detailed routing.
 The base layout and the first pass
 ----------------------------------
 
-``make finish`` wrote a final database byte for byte equal to runs 22 and 25
-(SHA-256 ``fbf691fa...``); the router's markers fell to 0 after nine passes.
+``make finish`` wrote a final database with the SHA-256 of runs 22 and 25
+(``fbf691fac1ceeccb...``; their records keep the first eight digits); the router's markers fell to 0 after nine passes.
 The first slew pass repeated run 25's slew stage: 361 pins over a limit on 53
 nets, 59 cells added, 11 resized, 4 moved, 123 nets with their wires destroyed
 and 711 rerouted, and the router's markers fell 3,777, 770, 536, 33, 15, 14,
@@ -52,7 +52,8 @@ The second pass
        pass's result: ``net22233`` (driven by the first pass's repeater
        ``wire22239`` at x = 159.9 um, loads at x = 35.7, 60.7, 150.0 and
        152.9 um) and ``net18417`` (driver at x = 85.7 um, loads at 130.9 and
-       169.1 um)
+       169.1 um); cell origins, read from the ``slew`` database with
+       OpenROAD's Python
    * - Split
      - ``net22233``: 2 groups, the far one behind a buffer at (48.2, 66.7) fed
        through a repeater at (103.8, 66.2), the near one behind a buffer at

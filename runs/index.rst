@@ -266,7 +266,6 @@ count after its first pass, and after later passes where a run reached them.
      - 0 (the ECO's nets)
      - 3,777 (0 after the eighth)
      - 11,016
-
    * - `26 <26-slew-split.rst>`_
      - ``make signoff`` from a clean checkout with the slew stage's second
        pass: run 22's base layout again (the same database), the first pass

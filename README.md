@@ -27,7 +27,7 @@ antenna, rebuilt, levels, faults, record` (run 26). B0 is **not signed off**:
 missed by 575.1 ps at SS and 82.8 ps at TT through its new decision.
 
 Run 26 rebuilt A0 by `make signoff` from a clean checkout at commit 0b48ad3:
-the base layout came out byte for byte equal to runs 22 and 25 (run 18's
+the base layout came out with the same SHA-256 as runs 22 and 25 (run 18's
 tag-band placement routed with no router marker, setup -91.7 ps at SS). The
 timing ECO (`make eco`) then works in two stages. The slew stage buffers only
 the nets that sign-off's extraction finds over the slew or capacitance limit,
