@@ -397,7 +397,8 @@ class RecoveryUnit:
 
         # map writes
         if restart:
-            self.smap = list(self.rmap)
+            # the copy takes rmap with this cycle's retire applied
+            self.smap = list(rmap_next)
         for write_cycle, records in self.in_flight:
             if write_cycle == cycle:
                 for dst, new_tag in records:

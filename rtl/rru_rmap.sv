@@ -26,6 +26,7 @@ module rru_rmap (
   logic             last_q;
 
   logic [7:0]       map_q [REGS];
+  logic [7:0]       map_merge [REGS];
   logic [7:0]       map_d [REGS];
   logic             map_clk;
   logic             map_enable;
@@ -74,18 +75,19 @@ module rru_rmap (
   // merge retire writes
   for (genvar r = 0; r < REGS; r++) begin : entry
     always_comb begin
-      map_d[r] = map_q[r];
+      map_merge[r] = map_q[r];
       for (int k = 0; k < SLOTS; k++) begin
         if (valid_q[k] && dst_q[5*k +: 5] == 5'(r)) begin
-          map_d[r] = tag_q[8*k +: 8];
+          map_merge[r] = tag_q[8*k +: 8];
         end
-      end
-      if (rst) begin
-        map_d[r] = 8'(r);
       end
     end
 
-    assign rmap_tags[8*r +: 8] = map_q[r];
+    assign map_d[r] = rst ? 8'(r) : map_merge[r];
+
+    // A restart copies the map with this cycle's retire applied, since a flush
+    // of the group after it reads no batch that would apply that retire again.
+    assign rmap_tags[8*r +: 8] = map_merge[r];
   end
 
   // gate the map clock
