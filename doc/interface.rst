@@ -329,8 +329,8 @@ a flush of G.
 
 An accepted flush sets ``L = 0`` for G and every younger live group and leaves
 ``N = 0`` once the retire of the cycle is applied. It restarts with ``k = 0`` and
-``n = 0``, so the restart copies ``rmap`` into ``smap``, no batch is read, and
-replay is in progress in the restart cycle only. The walk starts at G in cycle
+``n = 0``, so no batch is read, the copy alone gives ``smap``, and replay is in
+progress in the restart cycle only. The walk starts at G in cycle
 t+1, and ``rn_ready`` is high from cycle t+2 (cycle 3 for a request in cycle 0).
 
 Restart and replay
@@ -339,7 +339,8 @@ Restart and replay
 An accepted request restarts recovery in cycle 1 (the one exception is the B0
 rule below). A restart in cycle t:
 
-* copies ``rmap`` of cycle t into ``smap`` at the end of cycle t,
+* copies ``rmap`` into ``smap`` at the end of cycle t, with the writes of the
+  retire applied in cycle t,
 * takes O of cycle t as the replay start O', sets the end point to (G, s) and
   sets ``k = off(G) + 1`` (0 for a flush) and ``n = ceil(k / P)`` batches,
 * discards every batch addressed before cycle t, so no earlier batch writes the
@@ -580,11 +581,12 @@ Where requests meet
      - The group is logged and counted, then squashed by the request, and the
        walk returns its tags
    * - Retire in the request's cycle
-     - Applied in the check cycle, after the copy, so the copy and O' agree.
-       The replay then applies that group again over the old map, which gives
-       the same result
+     - Applied in the check cycle, and the copy holds its writes. O' is O
+       before it, so the replay applies that group again, which gives the same
+       result
    * - Retire in the copy's cycle
-     - The same as in the request's cycle: the copy takes the map before it
+     - Applied in the next cycle, so the copy takes the map before it, and the
+       replay applies the groups that it retires
    * - Retire during replay or walk
      - Applied as usual, since neither reads ``rmap``
    * - Requests in consecutive cycles

@@ -16,9 +16,10 @@ slave's own data phases the bench checks that ``ahb_hreadyout`` is high and
 ``ahb_hresp`` low, except in reset and in the cycles that answer it.
 
 You regenerate the cases with ``python3 model/gen_cases.py`` from the project
-root. The generator fails when a case misses a goal it was written for, and
-``--fault NAME`` makes cases from a model with a known fault, so that you can see
-the bench fail.
+root. The generator fails when a case misses a goal it was written for, or when
+the model hands out on ``ft_*`` a tag that either map still holds (tags released
+by a deliberate protocol error aside). ``--fault NAME`` makes cases from a model
+with a known fault, so that you can see the bench fail.
 
 Runs
 ----
@@ -40,7 +41,10 @@ Runs
    * - ``collisions``
      - Allocation against the walk on one bank, requests in consecutive cycles,
        retire in the request's and the copy's cycles, allocation in the
-       request's cycle
+       request's cycle. After a core reset, a flush of group 1 beside the
+       retire of group 0, each with one op (r5 and r6), where the generator
+       also checks that r5 reads group 0's tag from the third cycle after the
+       request and that r5's old tag is handed out once
    * - ``full_log``
      - A request with 96 surviving groups, and three references to one tag
    * - ``reset_core``
@@ -165,6 +169,12 @@ of walk slots 1, 2 and 4 ignore the allocation lanes passed every run except
 the sweep, which sees the tag handed out on ``ft_tag`` one cycle early. The same
 change on every walk slot already failed ``workload``, ``collisions`` and
 ``shared_tags``.
+
+No bench runs at ``REPLAY_GROUPS`` = 4. A trial build of the bench with the
+parameter at 4, on cases from the model at 4, disagreed with the model from the
+first replay in ten of the eleven runs, with the RTL before and after the change
+to the restart's copy alike. The cause was not traced. The flush beside a retire
+passed there on the current RTL and failed on the one before the change.
 
 The bench reads the counters only when the core side is quiet, so the cycle in
 which an event is counted is not checked. The minimum reset pulse of three

@@ -460,6 +460,17 @@ class CaseBuilder:
     # step the model and record the vector
     def apply(self, inputs, wait=0):
         model = self.model
+
+        # check that no tag handed out is still mapped, but for tags that protocol errors released
+        handed = model.outputs().free_tags
+        if handed and model.known and not model.in_reset():
+            mapped = (set(handed) & (set(model.smap) | set(model.rmap))) - self.poisoned
+            if mapped and model.faults:
+                self.stats["mapped_handout"] += 1
+            elif mapped:
+                raise RuntimeError(f"{self.name}: vector {self.index()} hands out tags "
+                                   f"{sorted(mapped)} that a map still holds")
+
         for window in self.windows:
             if window["entry"]["trigger"] <= self.index():
                 window["values"].append(model.read_register(window["entry"]["addr"])
@@ -1258,6 +1269,7 @@ def case_collisions(builder):
     builder.set_policy(ops=(3, 6), request=0.05, reject=0.25, retire=0.9, split=0.4)
     builder.run(700)
     builder.ahb_block([("read", name) for name in CORE_REGISTERS])
+    flush_beside_retire(builder)
 
 
 def case_full_log(builder):
@@ -1659,6 +1671,38 @@ def case_shared_tags(builder):
     builder.ahb_block([("read", name) for name in CORE_REGISTERS])
 
 
+def flush_beside_retire(builder):
+    # allocate r5 and r6 as the only live groups, after a core reset
+    builder.power_on()
+    builder.settle()
+    first, second = builder.free[0], builder.free[1]
+    builder.free = builder.free[2:]
+    builder.allocate([[Op(5, tag=first)], [Op(6, tag=second)]])
+    allocated = len(builder.vectors) - 2
+    lookup = [5] * LOOKUPS
+    while len(builder.vectors) < allocated + 5:
+        builder.tick(request=False, retire=False, alloc=False, lookup=lookup)
+
+    # flush group 1 beside the whole retire of group 0
+    builder.tick(request=(builder.rob[1].group, FLUSH_SLOT), retire=True, alloc=False,
+                 lookup=lookup)
+    builder.run(60, request=False, retire=False, alloc=False, lookup=lookup)
+
+    # expect r5 on group 0's tag and its old tag handed out once
+    vectors = builder.vectors
+    for index in range(allocated + 8, len(vectors)):
+        outputs = vectors[index]["outputs"]
+        if not outputs.ready:
+            raise RuntimeError(f"{builder.name}: rn_ready low at vector {index + 1}")
+        if index > allocated + 8 and set(outputs.lookup_tag) != {first}:
+            raise RuntimeError(f"{builder.name}: r5 reads {sorted(set(outputs.lookup_tag))} "
+                               f"at vector {index + 1}, not {first}")
+    handed = [tag for v in vectors[allocated:] for tag in (v["outputs"].free_tags or [])]
+    if handed.count(5) != 1:
+        raise RuntimeError(f"{builder.name}: tag 5 handed out {handed.count(5)} times")
+    builder.stats["flush_beside_retire"] += 1
+
+
 def case_walk_bounds(builder):
     builder.power_on()
     builder.set_policy(request=0.0, ops=(3, 6), move=0.5, inner=0.5, probe=True)
@@ -1694,7 +1738,7 @@ REQUIRED = {
                  "flush_directed", "flush", "flush_with_retire", "odd_live_head",
                  "odd_live_batch"],
     "collisions": ["consecutive_accepted", "alloc_in_request", "retire_in_request",
-                   "retire_in_copy",
+                   "retire_in_copy", "flush_beside_retire",
                    "walk_bank_wait"],
     "full_log": ["full_log", "wrap", "share_directed", "share_zero", "freed_over_six"],
     "reset_core": ["first_ready_alloc", "release_traffic", "reset_in_replay", "reset_in_walk",
@@ -1762,6 +1806,9 @@ def main():
             reached = ", ".join(f"{a}/{w}" for a, w in sorted(builder.alloc_walk_pairs))
             print(f"{name}: {len(builder.alloc_walk_pairs)} of {SLOTS * SLOTS} allocation "
                   f"and walk slot pairs met on one tag: {reached}")
+        if builder.stats["mapped_handout"]:
+            print(f"{name}: {builder.stats['mapped_handout']} cycles hand out a tag that a "
+                  f"map still holds")
         if missing:
             print(f"{name}: missing coverage {missing}")
             failed = True

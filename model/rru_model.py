@@ -25,6 +25,7 @@ FAULTS = {
     "walk_resumes": "a new request leaves the walk where it was",
     "map_keeps_reset": "a core reset alone leaves the speculative map as it was",
     "reset_early": "the core enters and leaves reset a cycle early, as if the synchronizer reset every unit",
+    "copy_before_retire": "a restart copies the retirement map without the retire of its own cycle",
 }
 
 EVENT_NAMES = ["recoveries", "rejected", "batches", "walk_reads",
@@ -398,7 +399,7 @@ class RecoveryUnit:
         # map writes
         if restart:
             # the copy takes rmap with this cycle's retire applied
-            self.smap = list(rmap_next)
+            self.smap = list(self.rmap if "copy_before_retire" in self.faults else rmap_next)
         for write_cycle, records in self.in_flight:
             if write_cycle == cycle:
                 for dst, new_tag in records:
