@@ -81,7 +81,8 @@ commit 01e1a9a the sign-off command measured 99.12% of lines and 99.12% of
 branches, and its mutant draw caught 28 of 30 over all modules and 19 of 20 in
 control logic. On commit 10e0a96, whose RTL is that of commit 8ebf6a3, it
 measured 99.15% of lines and 99.10% of branches, and its mutant draw caught 28
-of 30 and 19 of 20.
+of 30 and 19 of 20. On commit a34c368 (the RTL of commit 3ce9ec3) it measured
+the same four figures.
 
 Netlist and layout tests
 ------------------------
@@ -126,9 +127,9 @@ lower the end point twice in one replay, at the last batch and across the
 bank's word wrap. It also checks a request in the cycle that replay addresses
 its batch, which restarts, against one in the next batch, which lowers, with
 the end point at each place in its batch, and end points at group 95 and just
-past the wrap to group 0. On the B0 RTL the sign-off command measured 99.15% of lines
-and 99.10% of branches, with mutants at 28 of 30 and 19 of 20 (``make b0-function``
-on the bench of run 17).
+past the wrap to group 0. On the B0 RTL of commit a34c368 the sign-off command
+measured 99.15% of lines and 99.10% of branches, with mutants at 28 of 30 and
+20 of 20 (``make b0-function``).
 
 Known weaknesses
 ----------------
@@ -153,10 +154,10 @@ proof was not attempted.
    * - Bit 9 of the RECOVERIES counter (control draw)
      - Needs 512 accepted requests in one run, longer than the runs
 
-The B0 RTL leaves the same three survivors. The two mutants in the draw that
-reach the share flag through ``held``, the staged-increment term of the share
-flag in ``rru_refcount``, are caught in both revisions by ``shared_tags`` and its
-B0 copy.
+The B0 draw leaves the first two, and its control draw caught every mutant.
+The two mutants in the draw that reach the share flag through ``held``, the
+staged-increment term of the share flag in ``rru_refcount``, are caught in both
+revisions by ``shared_tags`` and its B0 copy.
 
 Of the 153 pairs of update lanes that can carry one tag in one cycle,
 ``shared_tags`` and ``walk_bounds`` together cover all 153, and the generator
