@@ -67,9 +67,11 @@ Port widths and the meaning of each port are given on the interface page
 Clocks
 ------
 
-The block has two clocks, which are asynchronous to each other. Every crossing
-between them is made inside the block, so you need no timing relation between
-``core_clk`` and ``fabric_clk``.
+The block has two clocks, which are asynchronous to each other, and every
+crossing between them is made inside the block. In functional use the
+``core_clk`` period must be at most half the ``fabric_clk`` period, because the
+register bridge relies on it after a fabric reset. ``fabric_clk`` can stop while
+no transfer is addressed to the slave, and the core domain runs on.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +252,9 @@ capturing register. The minimum delay of every port is 0.
 Both modes set 35 ps of setup uncertainty and 8 ps of hold uncertainty, a 5%
 derate early and late on cells and nets, a BUFx4_ASAP7_75t_R driver at every
 input and 5 fF on every output. The SRAM macros are derated by 10% each way,
-since their Liberty has only a typical view.
+since their Liberty has only a typical view. The clock-to-output delay is
+scaled by 0.9 early and 1.1 late, and the setup and hold requirements at the
+macro inputs are both raised by 10%, to 55 ps against the view's 50 ps.
 
 The retire and recovery inputs are registered at the pins, and the rename
 inputs have about 590 ps of logic inside the block. In run 09 the worst setup
@@ -343,7 +347,8 @@ view, so they are estimates.
    * - Timing of every path that starts or ends at a macro, at SS and FF, in
        flat timing and in both Liberty models
      - The typical view is used at every corner with a 10% derate each way,
-       about 240 ps clock to output at SS
+       about 240 ps clock to output at SS, and 55 ps of setup and of hold at
+       the macro inputs
    * - Block power, 58.76 mW on the workload at TT
      - 36.05 mW of it is the nine macros at the configured 4 mW each
    * - IR drop on both rails

@@ -238,8 +238,8 @@ the test ``refs(t) <= 2`` of every tag at the end of cycle c, and in cycle c+1
 selects the bit of each source lookup with the registered ``rn_lkp_tag``, so
 ``rn_lkp_share`` settles later in the cycle than ``rn_lkp_tag``. Rename eliminates a
 move only when the share bit of its source is 1, at most one move per tag in a
-group, and only when no other group is allocated between the lookup and the
-allocation. A count then never passes 3.
+group, and only when no other group is allocated and no recovery request is made
+between the lookup and the allocation. A count then never passes 3.
 
 Allocation
 ~~~~~~~~~~
@@ -305,7 +305,8 @@ in cycle 1 against the state of cycle 1, which includes an allocation of cycle 0
 and excludes a retire of cycle 0 (that one is applied in cycle 1). The request
 is accepted when ``off(G) < N`` and ``s < L[G]``, or when it is a flush (below).
 Otherwise it is ignored, counted as rejected, and ``rn_ready`` is high again in
-cycle 2 if nothing else holds it low.
+cycle 2 if nothing else holds it low. A request with ``rc_group`` above 95 is
+ignored and counted as rejected.
 
 An accepted request updates the group state at the end of cycle 1:
 ``L[G] = s + 1``, ``L[g] = 0`` for every live g with ``off(g) > off(G)``
@@ -362,7 +363,8 @@ The last batch is written at the end of cycle t+n+1, and ``rn_ready`` is high
 from cycle t+n+2. Replay is in progress from cycle t through cycle t+n+1. For a
 request in cycle 0, rename reads the recovered map in cycle ``n + 3``, which
 meets the bound of ``ceil(k/3) + 3`` cycles. A full log (k = 96) is read in 32
-cycles.
+cycles. With k = 96, lookups return the recovered map from cycle ``n + 3``, and
+``rn_ready`` stays low until a retire leaves N below 96.
 
 Lookups during replay follow the rule of Lookups, so they return the copy, and
 then the map as each batch leaves it.
@@ -436,6 +438,8 @@ cycle:
   six pending tags, or fewer, as its new list, and clears their ``pending``
   bits.
 
+When a set and a clear of one ``pending`` bit meet in one cycle, the set wins.
+
 A tag whose ``pending`` bit reads 1 in cycle c can join a list at the end of
 cycle c and reach ``ft_*`` in cycle c+2. After reset, tags 32 to 255 are handed out in
 about 40 cycles.
@@ -446,8 +450,10 @@ AHB-Lite
 The slave answers 32-bit accesses at word addresses ``ahb_haddr[11:2]``. Every
 access with ``ahb_hsize`` other than 2 ends with an ERROR response, and nothing
 is written. ID answers with no wait state. Every other register lives in the
-core domain and is reached by a four-phase handshake, which takes a few
-``fabric_clk`` cycles with ``ahb_hreadyout`` low. Unmapped addresses read 0 and
+core domain and is reached by a four-phase handshake, which holds
+``ahb_hreadyout`` low for at most 5 ``fabric_clk`` periods plus 6 ``core_clk``
+periods (7 ``fabric_clk`` cycles at the rated clocks), including the wait for
+the acknowledge of the previous access to fall. Unmapped addresses read 0 and
 ignore writes, and count as core registers for the reset rule below. ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` are
 registered. An ERROR response is the usual two cycles, with ``ahb_hreadyout``
 low and then high, and ``ahb_hresp`` high in both.
@@ -456,7 +462,8 @@ low and then high, and ``ahb_hresp`` high in both.
 be addressed to the slave in reset when ``ahb_hready`` comes from another slave,
 and the slave records nothing of it. In the first cycle out of reset the slave
 therefore ends any data phase that waits on it with an ERROR response, and a
-write that ended so has no effect. When ``ahb_hready`` is high in that cycle, no
+write that ended so may or may not have taken effect. A write addressed while
+the slave was in reset never does. When ``ahb_hready`` is high in that cycle, no
 data phase waits on the slave, and a transfer addressed in that cycle or later
 completes normally. When it is low, the slave gives the ERROR response in the next
 two cycles, even if the data phase that waits belongs to another slave. A transfer
@@ -486,11 +493,11 @@ reset and the ERROR response after it.
      - RW
      - 0x1
      - 0 COUNT_ENABLE (counters count when 1); 1 CLEAR (writing 1 clears every
-       counter, reads 0)
+       counter, reads 0). Bits 31:2 read 0 and ignore writes
    * - 0x008
      - STATUS
      - RO
-     - 0x0
+     - 0x1 from the second cycle out of reset
      - 0 ``rn_ready``; 1 replay in progress (from the restart cycle through the
        last map write); 2 walk pending (some group has ``W > L``); 14:8 O;
        22:16 N
@@ -498,7 +505,8 @@ reset and the ERROR response after it.
      - ERROR
      - W1C
      - 0x0
-     - 0 count overflow; 1 count underflow; 2 protocol error
+     - 0 count overflow; 1 count underflow; 2 protocol error. An error of the
+       cycle of a W1C write stays set
    * - 0x010
      - RECOVERIES
      - RO
@@ -540,6 +548,13 @@ reset and the ERROR response after it.
      - 0
      - 32 bits with no function
 
+The core side makes each access in one ``core_clk`` cycle, and a write takes
+effect at the end of it. A read returns STATUS as it is in that cycle, bit 2 of
+ERROR with the protocol errors up to the cycle before, and every counter other
+than COUNT_ERRORS with the events up to two cycles before. Bits 0 and 1 of
+ERROR hold the saturations of counts that changed up to three cycles before,
+and COUNT_ERRORS those up to four cycles before.
+
 The counters are 32 bits wide and wrap. They count events of the cycles in
 which COUNT_ENABLE is 1. In a cycle with both an event and CLEAR, CLEAR wins.
 Writes to read-only registers are ignored. A write to CTRL changes COUNT_ENABLE,
@@ -557,7 +572,8 @@ with OKAY, a write may or may not take effect, and the data of a read is
 undefined.
 
 After a fabric reset the slave waits until the acknowledge from the core side
-reads low before it raises a new request, so an access cut off by a fabric reset
+reads low before it raises a new request. With clocks that meet the limit in
+the integration notes (Clocks), an access cut off by a fabric reset therefore
 cannot complete the next one.
 
 Where requests meet
