@@ -71,7 +71,9 @@ proc eco_drop_changed_wires {shapes} {
 # about 30 GB on this block whatever the size of the change. An ECO's detailed
 # routing can stop with DRT-1231 (a pin without access point) on nets that
 # weren't touched, one pin at a time: their wires are destroyed and the route
-# runs again, up to four times. Returns touched with those nets added.
+# runs again, up to four times. Fails when markers are left, unless
+# DETAILED_ROUTE_END_ITERATION cut the route short. Returns touched with those
+# nets added.
 proc eco_detailed_route {touched name} {
   set block [ord::get_db_block]
   set available 0
@@ -125,6 +127,12 @@ proc eco_detailed_route {touched name} {
       }
     }
   }
-  puts "eco_detailed_route: [llength [regexp -all -inline {srcs:} $report]] router markers, $markers on the nets of the change"
+  set left [llength [regexp -all -inline {srcs:} $report]]
+  puts "eco_detailed_route: $left router markers, $markers on the nets of the change"
+
+  # Stop on markers left by a full route, since no later stage can clear them
+  if {$left && ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    error "eco_detailed_route: $left router markers left after detailed routing"
+  }
   return $touched
 }

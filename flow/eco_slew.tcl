@@ -151,9 +151,11 @@ proc split_net {round name span} {
   }
   set sta_net [get_nets $name]
   if {[llength $sta_net] != 1} { error "eco_slew: $name names [llength $sta_net] timing nets" }
+  # Key pins by name without escapes, since the database keeps the backslashes
+  # of bus-like instance names and the timer drops them.
   set sta_pins {}
   foreach pin [get_pins -of_objects $sta_net] {
-    dict set sta_pins [get_full_name $pin] $pin
+    dict set sta_pins [string map {\\ ""} [get_full_name $pin]] $pin
   }
   lassign [$driver getLocation] driver_x driver_y
   set leg [ord::microns_to_dbu $::env(ECO_SLEW_LEG)]
@@ -165,7 +167,7 @@ proc split_net {round name span} {
     set sum_y 0
     foreach load $group {
       lassign $load iterm x y
-      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin_name [string map {\\ ""} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {![dict exists $sta_pins $pin_name]} { error "eco_slew: no timing pin $pin_name on $name" }
       lappend pins [dict get $sta_pins $pin_name]
       incr sum_x $x
