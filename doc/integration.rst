@@ -14,10 +14,16 @@ slew or capacitance limit and routes only those, in two passes, and its
 threshold voltage stage swaps LVT cells for SLVT twins of the same footprint.
 It is clean in routing, DRC and LVS, and meets setup, hold, slew and
 capacitance at every corner in both modes (see Status). B0 is not signed off
-(see Revision B0). The measured figures in the other sections
-come from run 09, which was made with the RTL of commit 01e1a9a and the flow of
-commit a7ed56b, unless a table names another source. The views of run 26 are
-A0's hand-off views.
+(see Revision B0). The views of run 26 are A0's hand-off views, and every
+measured figure on this page is from run 26's database.
+
+Those views are of the RTL before two later changes, which have no signed-off
+layout yet (run 27). The restart now copies the retirement map with the retire
+of its own cycle (interface page, Restart and replay), so that a flush of the
+group after a retiring one keeps that retire's writes. Run 26's layout loses
+them and can hand out a tag that is still mapped. The constraints now also
+raise the setup and hold requirements at the SRAM macro inputs by 10% (Port
+budgets), while run 26 was timed with the view's 50 ps.
 
 Pins
 ----
@@ -35,7 +41,7 @@ page, spread evenly along the core.
      - Pins
      - Count
      - Layers
-     - Pitch in run 09
+     - Pitch
    * - North, west to east
      - Lanes 0 to 5 of ``rn_*``, ``rt_*`` and ``ft_*``, then the group-wide
        ``rn_alloc_valid``, ``rn_alloc_group``, ``rn_ready``, ``rt_group``,
@@ -80,23 +86,23 @@ no transfer is addressed to the slave, and the core domain runs on.
      - Period, func
      - Period, shift
      - Drives
-     - Mean insertion delay at the flops, SS / FF
+     - Skew at the flops, SS / FF
    * - ``core_clk``
      - 1.176 ns (850 MHz)
      - 10 ns
      - Every unit but the AHB slave, and the nine macros
-     - 347.8 / 204.4 ps (skew 83.2 / 66.2 ps)
+     - 75.1 / 47.3 ps
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - The AHB slave and the fabric side of the register bridge
-     - 161.7 / 91.8 ps (skew 20.4 / 9.9 ps)
+     - 17.8 / 7.9 ps
 
 Each clock has its own tree of BUFx12 LVT buffers, built by the block's flow.
-The insertion delays were measured on the routed database of run 09 with the
-extracted parasitics and no derates, as the rising arrival at the flops' clock
-pins. They are already inside the Liberty views, so balance your tree to the
-clock pins of the block and not to its registers.
+The skews were measured on the routed database of run 26 with the extracted
+parasitics and no derates (``make measure``). Its insertion delays were not
+recorded. The insertion delay is already inside the Liberty views, so balance
+your tree to the clock pins of the block and not to its registers.
 
 Resets and synchronizers
 ------------------------
@@ -257,18 +263,17 @@ scaled by 0.9 early and 1.1 late, and the setup and hold requirements at the
 macro inputs are both raised by 10%, to 55 ps against the view's 50 ps.
 
 The retire and recovery inputs are registered at the pins, and the rename
-inputs have about 590 ps of logic inside the block. In run 09 the worst setup
-path at SS in func starts at a rename input, and five ``rn_lkp_share`` outputs
-miss their budget (see Status).
+inputs have about 590 ps of logic inside the block. In run 26 every output
+meets its budget, the least by 17.1 ps at ``rn_lkp_share`` (see Status).
 
 Scan
 ~~~~
 
 In shift mode (``scan_en`` and ``test_mode`` at 1) the block has eight chains.
 Chains 0 to 6 run on ``core_clk`` and chain 7 on ``fabric_clk``, and every chain
-inverts its data, since the scan flop has only an inverted output. In run 09 the
-core chains hold 575 to 577 flops and the fabric chain 90, and a flush passed
-through all eight on the final netlist.
+inverts its data, since the scan flop has only an inverted output. In run 26 the
+core chains hold 581 to 583 flops and the fabric chain 90, and a flush passed
+through all eight on the routed netlist.
 
 Power grid
 ----------
@@ -315,21 +320,18 @@ adds to it at every cell and macro of the block.
 
    * - Rail
      - Drop inside the block
-     - Worst at
      - Limit
      - Left for your grid within 3%
    * - ``VDD``
      - 2.31% (16.2 mV)
-     - The macro of bank 1, slots 0 and 1
      - 3% (21 mV)
      - 0.69% (4.8 mV)
    * - ``VSS``
-     - 2.66% (18.6 mV)
-     - The macro of bank 2, slots 4 and 5
+     - 2.65% (18.5 mV)
      - 3% (21 mV)
-     - 0.34% (2.4 mV)
+     - 0.35% (2.5 mV)
 
-Both figures are from the sign-off run of run 09, at 0.7 V. They rest on the
+Both figures are from the sign-off run of run 26, at 0.7 V. They rest on the
 macros' power, which is itself an estimate.
 
 Estimates
@@ -349,10 +351,10 @@ view, so they are estimates.
      - The typical view is used at every corner with a 10% derate each way,
        about 240 ps clock to output at SS, and 55 ps of setup and of hold at
        the macro inputs
-   * - Block power, 58.76 mW on the workload at TT
-     - 36.05 mW of it is the nine macros at the configured 4 mW each
+   * - Block power, 60.14 mW on the workload at TT (run 26)
+     - 36 mW of it is the nine macros at the configured 4 mW each
    * - IR drop on both rails
-     - Both worst points are at a macro, drawing its configured 4 mW
+     - Each macro draws its configured 4 mW
 
 Revision B0
 -----------

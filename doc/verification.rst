@@ -114,9 +114,8 @@ run once on a bad input and failed there.
      - The synthesized database, with no cell placed, and a copy with an
        ``INVx2_ASAP7_75t_SRAM`` cell
 
-On the stitched netlist of run 04 the flush passed on all chains in 2.5
-minutes: seven ``core_clk`` chains of 575 to 577 flops and one ``fabric_clk``
-chain of 89. It has not yet run on a routed netlist. The kit's RVT models stand
+On the routed netlist of run 26 the flush passed on all chains: seven
+``core_clk`` chains of 581 to 583 flops and one ``fabric_clk`` chain of 90. The kit's RVT models stand
 in for the LVT cells, which have the same logic, and each scan flop gets a 50 ps
 clock-to-output delay so that the zero-delay clock tree does not race.
 

@@ -21,7 +21,19 @@ the north pins, and the nine SRAMs in a row along the south edge.
 
 ## Targets and results
 
-A0 is **signed off**: `SIGNOFF PASS rru: 28 passed; not applicable: frozen,
+The RTL and constraints at the head of this repository have **no signed-off
+layout**. Since release 1.0 the restart copies the retirement map with the
+retire of its own cycle, so that a flush of the group after a retiring one
+keeps that retire's writes. Release 1.0's layout loses them and can then hand
+out a tag that is still mapped. The constraints also raise the setup and hold
+requirements at the SRAM macro inputs by 10%, to 55 ps. Run 27 (`make signoff`
+from a clean checkout at commit 3ce9ec3) routed the base layout of that RTL
+with no router marker, but its timing ECO stopped in the slew stage, whose
+first pass left 611 router markers after a DRT-1231 retry (runs/27). Neither
+level was signed off in that run, and B0 was not built. The layout figures
+below are run 26's, of the RTL before the change, unless a row names run 27.
+
+In run 26, A0 is **signed off**: `SIGNOFF PASS rru: 28 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults, record` (run 26). B0 is **not signed off**:
 `SIGNOFF OPEN rru_b0 (not signed off): 28 passed; open: slack`, with setup
 missed by 575.1 ps at SS and 82.8 ps at TT through its new decision.
@@ -49,8 +61,8 @@ limit of under 100 gates (runs/17).
 | --- | --- | --- | --- |
 | Full log replay | at most 32 cycles | 32 | bench `workload`, commit 5e6601a |
 | Recovery latency over ceil(k/3)+3 | at most 0 | 0 | bench, every recovery of every run |
-| Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 10e0a96 |
-| Coverage | 90% of lines and branches | 99.15% and 99.10% | `signoff --only coverage`, commit 10e0a96 |
+| Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit a34c368 |
+| Coverage | 90% of lines and branches | 99.15% and 99.10% | `signoff --only coverage`, commit a34c368 |
 | Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 93,023 logic cells (102,912 with buffers and ties), passing; 98,801 for run 09's RTL | synthesis of run 11, RTL of commit 2156c02 with the reset copies, `signoff run --only size` |
 | Utilization | 48% at floorplan | 47.9% at floorplan, 47.91% routed and after the ECO | run 08, run 26 routed, `scripts/measure_cells.py` |
 | core_clk setup at SS | met after extraction | +5.5 ps after the ECO (the base layout before it: -91.7 ps, TNS -20.94 ns) | run 26, `signoff run`, `make signoff` at commit 0b48ad3 |
@@ -69,7 +81,8 @@ and the flow of commit a260e83; run 22's from that layout and the ECO of commit
 4500164, run 25's from the same layout and the ECO of commit 3ae5189, and run
 26's from the same layout and the ECO of commit 0b48ad3, with B0 from the B0
 scripts of commit a9565bd (`make signoff` at commit 0b48ad3, pending list of
-commit 5792fe5). Open items are listed in `signoff/pending`, with their
+commit 5792fe5). Run 27's come from the RTL and flow of commit 3ce9ec3. Open
+items of the signed-off layouts are listed in `signoff/pending`, with their
 figures.
 
 ## Release 1.0
@@ -90,6 +103,10 @@ views-b0`).
 
 B0 goes out from its routed database of run 26, the best one, as the
 integration notes describe (runs/26).
+
+Release 1.0 predates the change to the restart's copy and the macro check
+derate. Its A0 and B0 lose the writes of a retire beside a flush of the next
+group, and its views time the macro inputs at the view's 50 ps.
 
 ## Using the repository
 
@@ -115,7 +132,7 @@ judge, so run `make place` again after a local `make ci`.
 | Command | What it does |
 | --- | --- |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The flow stages, into `build/flow`; the router took nine passes and 3 h 50 min at 8 threads in run 18, and `make route DETAILED_ROUTE_END_ITERATION=1` stops it after its second pass, as in runs 09 and 12 |
-| `make eco` | Timing ECO on the routed database in two stages. The slew stage (`flow/eco_slew.tcl`) buffers only the nets with a pin over its slew or capacitance limit in sign-off's extraction, with every other net and cell held, and routes only the nets that changed, in two passes: `repair_design` (variant `slew`), then, on sign-off's extraction of that result, a split by place of the nets still over a limit, with repeaters at most 60 um apart (variant `slew2`). The threshold voltage stage (`flow/eco_vt.tcl`, variant `eco`) then swaps LVT cells on paths under 10 ps of setup slack for SLVT twins, with no wire changed. The `eco` variant's final database is A0's for the views, `make signoff` and `make b0`. It runs again when the finished database or one of the ECO's files differs from the ones it started from, and each pass ends with `make wire-growth` |
+| `make eco` | Timing ECO on the routed database in two stages. The slew stage (`flow/eco_slew.tcl`) buffers only the nets with a pin over its slew or capacitance limit in sign-off's extraction, with every other net and cell held, and routes only the nets that changed, in two passes: `repair_design` (variant `slew`), then, on sign-off's extraction of that result, a split by place of the nets still over a limit, with repeaters at most 60 um apart (variant `slew2`). The threshold voltage stage (`flow/eco_vt.tcl`, variant `eco`) then swaps LVT cells on paths under 10 ps of setup slack for SLVT twins, with no wire changed. The `eco` variant's final database is A0's for the views, `make signoff` and `make b0`. It runs again when the finished database or one of the ECO's files differs from the ones it started from, stops when a pass's detailed route leaves a router marker, and each pass ends with `make wire-growth` |
 | `make wire-growth` | Lists the routed nets that an ECO stage (`WIRE_RESULTS`, the `eco` variant by default) made over 1.5 times and 20 um longer, and fails if there are any |
 | `make congestion-picture` | The global router's usage map, with the detailed router's markers once routed (`PICTURE_DB`, `PICTURE_PNG`) |
 | `make b0` | B0 from A0's routed database: B0 synthesis, the netlist patch and its proof (`make b0-patch`), the layout ECO (`make b0-layout`; the three are `make b0-place`) and its detailed routing (`make b0-route`) |
