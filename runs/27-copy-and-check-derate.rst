@@ -21,7 +21,7 @@ built, and no view was written.
 The base layout
 ---------------
 
-Synthesis gave 102,186 cells (run 26's RTL: 102,912). Global routing had no
+Synthesis gave 102,186 cells in Yosys's count (run 26's RTL: 102,912 in sign-off's). Global routing had no
 overflow, and the flow's repair left -0.22 ps of setup and +10.0 ps of hold at
 that stage. The detailed router's markers after each pass were 52,446, 14,242,
 13,792, 889, 108, 15, 9, 9 and 0, in 1 h 35 min (peak 34.0 GB); the flow's
@@ -57,10 +57,18 @@ layout, run by hand in the clone after the timing ECO stopped:
        (``u_refcount.list_valid_q[1][9]``), over the 60 ps limit
      - met
 
-Routing, LVS, IR, power, parasitics, bench, coverage and the structural
-groups passed. The slack group failed only on setup and output setup, and the
-electrical group only on slew. The clock slew miss is new: run 26's base
-layout met it.
+::
+
+    SIGNOFF FAIL rru (not signed off): 25 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Routing, DRC, LVS, IR, power (59.69 mW), parasitics, bench, coverage, mutants,
+gate-level simulation and the structural groups passed. The slack group failed
+only on setup and output setup, and the electrical group only on slew. The
+clock slew miss is new, since run 26's base layout met it. The record group
+compares with run 26's figures in ``runs/signoff.csv`` and failed on setup
+slack and wire length (975,315 um against 930,775 um), as a different layout
+must; this run was not recorded. Cell area is 10,938 um2, and sign-off's
+size check counts 102,177 synthesized cells.
 
 The slew stage
 --------------

@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12, 18 to 22 and 24 to 26. Hold is the worst
-hold slack at the fast corner there (for runs 18 to 22 and 24 to 26, the least over every corner). The DRC column gives the detailed router's own marker
+after extraction from the routed layout for runs 09, 12, 18 to 22 and 24 to 27. Hold is the worst
+hold slack at the fast corner there (for runs 18 to 22 and 24 to 27, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -281,3 +281,18 @@ count after its first pass, and after later passes where a run reached them.
      - 0 (the ECO's nets)
      - 3,777 and 259, in the two passes (0 after the eighth and the seventh)
      - 11,017
+   * - `27 <27-copy-and-check-derate.rst>`_
+     - ``make signoff`` from a clean checkout with the restart's new copy rule
+       and the macro check derate: the base layout routed (nine passes) and
+       signed off by hand (FAIL on setup, slew and clock slew; hold met with
+       the 55 ps macro checks); the slew stage's first pass left 611 markers
+       after a DRT-1231 retry, and its second stopped on a pin name; no ECO
+       result, no B0
+     - 102,177
+     - -113.7
+     - -42.16
+     - +3.9
+     - 0
+     - 52,446 (0 after the ninth); 3,761 and 4,372 in the slew stage's two
+       attempts (611 left)
+     - 10,938

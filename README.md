@@ -29,12 +29,15 @@ out a tag that is still mapped. The constraints also raise the setup and hold
 requirements at the SRAM macro inputs by 10%, to 55 ps. Run 27 (`make signoff`
 from a clean checkout at commit 3ce9ec3) routed the base layout of that RTL
 with no router marker, but its timing ECO stopped in the slew stage, whose
-first pass left 611 router markers after a DRT-1231 retry (runs/27). Neither
-level was signed off in that run, and B0 was not built. The layout figures
+first pass left 611 router markers after a DRT-1231 retry (runs/27). Sign-off
+of that base layout finds hold met with the 55 ps macro checks (+3.9 ps at the
+least), and setup (-113.7 ps at SS), 276 slew pins and 3 clock pins over the
+clock slew limit still to be closed by the ECO. Neither level was signed off
+in that run, and B0 was not built. The layout figures
 below are run 26's, of the RTL before the change, unless a row names run 27.
 
 In run 26, A0 is **signed off**: `SIGNOFF PASS rru: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record` (run 26). B0 is **not signed off**:
+antenna, rebuilt, levels, faults, record`. B0 is **not signed off**:
 `SIGNOFF OPEN rru_b0 (not signed off): 28 passed; open: slack`, with setup
 missed by 575.1 ps at SS and 82.8 ps at TT through its new decision.
 
