@@ -15,8 +15,8 @@ on ``fakeram_32x46``, which raises the macro's setup and hold requirements from
 on ``wd_in[0]`` of one macro: 55.00 ps both, 50.00 ps both with the constraints
 before).
 
-The run stopped in the timing ECO. Neither level reached sign-off, B0 was not
-built, and no view was written.
+The run stopped in the timing ECO, so ``make signoff`` signed off neither
+level, built no B0 and wrote no view.
 
 The base layout
 ---------------
