@@ -19,8 +19,9 @@ set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05
 
 # Derate the SRAM macro by 10% each way, since its Liberty has only a typical
-# view. A check arc takes the early derate for hold and the late one for setup,
-# so both are 1.10 to raise both requirements at the macro inputs.
+# view: its clock to output delay by 0.90 early and 1.10 late, and the setup and
+# hold checks at its inputs both raised by 10% (a check arc takes the early
+# derate for hold and the late one for setup)
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_32x46]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_32x46]
 set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_32x46]
