@@ -115,9 +115,10 @@ run once on a bad input and failed there.
        ``INVx2_ASAP7_75t_SRAM`` cell
 
 On the routed netlist of run 26 the flush passed on all chains: seven
-``core_clk`` chains of 581 to 583 flops and one ``fabric_clk`` chain of 90. The kit's RVT models stand
-in for the LVT cells, which have the same logic, and each scan flop gets a 50 ps
-clock-to-output delay so that the zero-delay clock tree does not race.
+``core_clk`` chains of 581 to 583 flops and one ``fabric_clk`` chain of 90. The
+kit's RVT models stand in for the LVT cells, which have the same logic, and
+each scan flop gets a 50 ps clock-to-output delay so that the zero-delay clock
+tree does not race.
 
 The B0 revision is checked by the same bench on a patched copy of the RTL
 (``make b0-function``). Six cases from the model with the B0 rule replace their
