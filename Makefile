@@ -85,7 +85,7 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/rru/eco
 SLEW_RESULTS := $(WORK_HOME)/results/asap7/rru/slew
 SLEW2_RESULTS := $(WORK_HOME)/results/asap7/rru/slew2
 ECO_INPUTS := flow/eco_slew.tcl flow/eco_vt.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/config.mk \
-	scripts/wire_growth.py
+	scripts/wire_growth.py scripts/eco_retry.sh
 ECO_STAMP = sha256sum $(RESULTS)/6_final.odb $(ECO_INPUTS)
 ECO_PARASITICS := build/signoff/eco_parasitics
 ORFS_ECO := $(ORFS) FLOW_VARIANT=eco
@@ -137,10 +137,12 @@ slew-pass:
 	cp $(SLEW_FROM)/6_final.odb $(SLEW_TO_RESULTS)/6_0_start.odb
 	cp $(SLEW_FROM)/6_final.sdc $(SLEW_TO_RESULTS)/6_0_start.sdc
 	cp $(SLEW_NETLIST) $(SLEW_TO_RESULTS)/1_2_yosys.v
-	$(ORFS) FLOW_VARIANT=$(SLEW_TO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew \
+	scripts/eco_retry.sh $(SLEW_TO_RESULTS)/restart_slew.txt \
+		$(ORFS) FLOW_VARIANT=$(SLEW_TO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew \
 		ECO_SLEW_MODE=$(ECO_SLEW_MODE) $(ECO_SPEF)
 	$(MAKE) --no-print-directory wire-growth WIRE_RESULTS=$(SLEW_TO_RESULTS) WIRE_LIST=$(SLEW_TO_RESULTS)/grown.txt || \
-		{ $(ORFS) FLOW_VARIANT=$(SLEW_TO) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute \
+		{ scripts/eco_retry.sh $(SLEW_TO_RESULTS)/restart_reroute.txt \
+			$(ORFS) FLOW_VARIANT=$(SLEW_TO) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute \
 			ECO_REROUTE_NETS=$(abspath $(SLEW_TO_RESULTS))/grown.txt && \
 		$(MAKE) --no-print-directory wire-growth WIRE_RESULTS=$(SLEW_TO_RESULTS); }
 
@@ -220,7 +222,8 @@ b0-layout-fault: b0-netlist
 
 # Detailed routing, fill and the final database
 b0-route:
-	$(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/eco/b0_route.tcl RUN_LOG_NAME_STEM=6_1_b0
+	scripts/eco_retry.sh $(B0_RESULTS)/restart_b0.txt \
+		$(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/eco/b0_route.tcl RUN_LOG_NAME_STEM=6_1_b0
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc
 	$(ORFS_B0) do-6_report do-gds
 	$(MAKE) --no-print-directory b0-frozen

@@ -55,33 +55,9 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_b0_route.rpt
   {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
 puts "b0_route: global routing done ([elapsed])"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_b0.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_b0.log -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-
-# Destroy the wires of nets whose pins lose their access point, then route again
-# An ECO's detailed routing can stop with DRT-1231 on untouched nets, and the
-# error names one pin at a time.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $::env(REPORTS_DIR)/b0_route_$attempt.log
-  if {![catch {tee -file $route_log "detailed_route $route_args"} message]} break
-  set handle [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 4} {
-    error "b0_route: detailed routing stopped with $message"
-  }
-  foreach {match pin} $pins {
-    set split [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 $split-1]] findITerm [string range $pin $split+1 end]]
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend touched [$net getName]
-    puts "b0_route: DRT-1231 on $pin, wires of [$net getName] destroyed"
-  }
-}
+# Detailed routing of the nets without wires (flow/eco_common.tcl), which
+# stops this session on DRT-1231 so that make runs it again in a new one
+set touched [eco_detailed_route $touched b0]
 puts "b0_route: detailed routing done ([elapsed])"
 check_antennas -report_file $::env(REPORTS_DIR)/b0_antennas.log
 
@@ -130,23 +106,6 @@ foreach net [$block getNets] {
 }
 puts "b0_route: cells added $added, removed $removed, resized $resized, moved $moved, flops added $flops_added"
 puts "b0_route: nets rerouted $rerouted, [llength $touched] of them with their wires destroyed"
-
-# Count router markers on the nets of the change
-set touched_set {}
-foreach name $touched { dict set touched_set $name 1 }
-set handle [open $::env(REPORTS_DIR)/5_route_drc_b0.rpt]
-set report [read $handle]
-close $handle
-set markers 0
-foreach marker [regexp -all -inline {srcs:[^\n]*} $report] {
-  foreach {match source} [regexp -all -inline {net:(\S+)} $marker] {
-    if {[dict exists $touched_set $source]} {
-      incr markers
-      break
-    }
-  }
-}
-puts "b0_route: [llength [regexp -all -inline {srcs:} $report]] router markers, $markers on the nets of the change"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

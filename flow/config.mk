@@ -123,6 +123,14 @@ export ECO_SLEW_GROUP_LOADS = 16
 export ECO_SLEW_MODE ?= repair
 export ECO_SLEW_GROUP_SPAN = 40
 export ECO_SLEW_LEG = 60
+# Register clock pins over ECO_CLOCK_SLEW ps at SS get their groups of loads
+# within ECO_CLOCK_SPAN um (the tree's cluster diameter) put behind a buffer of
+# the tree's own cell. Sign-off holds clock pins to 60 ps at TT. On run 27's
+# base layout every clock pin read 1.13 to 1.47 times its TT slew at SS, so a
+# pin at 65 ps at SS reads at most 58 ps at TT by that ratio.
+export ECO_CLOCK_SLEW = 65
+export ECO_CLOCK_SPAN = 30
+export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # Threshold voltage ECO
 # Paths are swapped up to 10 ps of setup slack, since sign-off read 3 port paths

@@ -65,15 +65,45 @@ proc eco_drop_changed_wires {shapes} {
   return $changed
 }
 
+# Nets with a pin that an earlier session of the same stage found without
+# access (DRT-1231), as listed in RESULTS_DIR/restart_NAME.txt
+proc eco_restart_names {name} {
+  set file $::env(RESULTS_DIR)/restart_$name.txt
+  if {![file exists $file]} { return {} }
+  set handle [open $file]
+  set names [lsort -unique [split [string trim [read $handle]] "\n"]]
+  close $handle
+  return $names
+}
+
+# Destroy the wires of the nets listed for restart and return their names
+proc eco_restart_nets {name} {
+  set file $::env(RESULTS_DIR)/restart_$name.txt
+  set names [eco_restart_names $name]
+  if {![llength $names]} { return {} }
+  set block [ord::get_db_block]
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "eco_restart_nets: no net $net_name, listed in $file" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco_restart_nets: wires of [llength $names] nets listed in $file destroyed: $names"
+  return $names
+}
+
 # Detailed routing of the nets without wires on a routed database, with the
 # flow's router settings, reporting markers to REPORTS_DIR/5_route_drc_NAME.rpt
 # Stops unless ECO_ROUTE_MIN_GB of memory is available, since the router needs
 # about 30 GB on this block whatever the size of the change. An ECO's detailed
 # routing can stop with DRT-1231 (a pin without access point) on nets that
-# weren't touched, one pin at a time: their wires are destroyed and the route
-# runs again, up to four times. Fails when markers are left, unless
-# DETAILED_ROUTE_END_ITERATION cut the route short. Returns touched with those
-# nets added.
+# weren't touched, one pin at a time. Those pins' nets are then added to
+# RESULTS_DIR/restart_NAME.txt and the session stops: the stage runs again in
+# a new session (scripts/eco_retry.sh), which destroys their wires before it
+# routes (eco_restart_nets). A second detailed_route in the same session keeps
+# the router's state from the first: in run 27 it started from the stopped
+# route's 611 markers and ended its 64 passes on the same 611. Fails when
+# markers are left, unless DETAILED_ROUTE_END_ITERATION cut the route short.
+# Returns touched with the restart nets added.
 proc eco_detailed_route {touched name} {
   set block [ord::get_db_block]
   set available 0
@@ -86,6 +116,7 @@ proc eco_detailed_route {touched name} {
   if {$available < $needed} {
     error "eco_detailed_route: $available GB available, $needed GB needed: detailed routing not started"
   }
+  set touched [concat $touched [eco_restart_nets $name]]
   puts "eco_detailed_route: $available GB available, starting detailed routing"
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_$name.rpt \
@@ -93,23 +124,27 @@ proc eco_detailed_route {touched name} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log $::env(REPORTS_DIR)/${name}_route_$attempt.log
-    if {![catch {tee -file $route_log "detailed_route $route_args"} message]} break
+  # The log of each session's route is numbered one above the count of nets
+  # listed for restart
+  set restart_file $::env(RESULTS_DIR)/restart_$name.txt
+  set attempt [expr {[llength [eco_restart_names $name]] + 1}]
+  set route_log $::env(REPORTS_DIR)/${name}_route_$attempt.log
+  if {[catch {tee -file $route_log "detailed_route $route_args"} message]} {
     set handle [open $route_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 4} {
+    if {$message ne "DRT-1231" || ![llength $pins]} {
       error "eco_detailed_route: detailed routing stopped with $message"
     }
+    set handle [open $restart_file a]
     foreach {match pin} $pins {
       set split [string last / $pin]
       set iterm [[$block findInst [string range $pin 0 $split-1]] findITerm [string range $pin $split+1 end]]
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      lappend touched [$net getName]
-      puts "eco_detailed_route: DRT-1231 on $pin, wires of [$net getName] destroyed"
+      puts $handle [[$iterm getNet] getName]
+      puts "eco_detailed_route: DRT-1231 on $pin, net [[$iterm getNet] getName] added to $restart_file"
     }
+    close $handle
+    error "eco_detailed_route: DRT-1231, stopped for a new session (attempt $attempt)"
   }
 
   # Router markers left, in all and on the nets of the change

@@ -68,9 +68,78 @@ proc violating_nets {} {
   return [list $pins [dict keys $nets]]
 }
 
+# Register clock pins over ECO_CLOCK_SLEW ps at either corner (SS reads the
+# most), grouped by net
+# Sign-off holds clock pins to 60 ps at TT, which the flow doesn't time. In run
+# 27's base layout the leaf clknet_leaf_6_u_refcount.list_clk, driven from
+# x = 52 um, also reached three flops 46 to 120 um away: they read 69 to 91 ps
+# at TT and 83 to 103 ps at SS in sign-off's extraction, and no other clock
+# pin read more than 64 ps at SS (read with OpenSTA from sign-off's TT and SS
+# extractions of that layout).
+proc clock_slew_pins {} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} { error "eco_slew: no slew at [get_full_name $pin]" }
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+    set net [get_nets -of_objects $pin]
+    dict lappend nets [get_full_name $net] [get_full_name $pin]
+    puts "eco_slew: clock pin [get_full_name $pin] at [format %.1f $slew] ps on [get_full_name $net]"
+  }
+  return $nets
+}
+
+# Split a clock net's loads by place into groups no wider or taller than
+# ECO_CLOCK_SPAN um, and put each group that holds a slow pin and lies farther
+# than the span from the driver behind an ECO_CLOCK_BUFFER at its centre, on a
+# net of its own marked as a clock; returns the number of buffers
+# The buffer's input then takes the long wire, which sign-off doesn't hold to
+# the clock pins' limit, and its output reaches the group's pins within the
+# span. Pins are taken from the timer and placed from the database, so no
+# name is looked up.
+proc split_clock_net {round name slow} {
+  set sta_net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "eco_slew: clock net $name has [llength $driver] cell drivers"
+  }
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  set span [ord::microns_to_dbu $::env(ECO_CLOCK_SPAN)]
+  set buffers 0
+  foreach group [split_loads $loads [llength $loads] $span] {
+    set pins [lmap load $group { lindex $load 0 }]
+    set held 0
+    foreach pin $pins {
+      if {[get_full_name $pin] in $slow} { set held 1 }
+    }
+    if {!$held} continue
+    set centre_x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+    if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $span} {
+      puts "eco_slew: round $round, clock net $name: a group of [llength $group] loads with a slow pin lies within the span of its driver, left as it is"
+      continue
+    }
+    set buffer [eco_buffer $round $sta_net $pins \
+      [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $::env(ECO_CLOCK_BUFFER)]
+    set output [sta::sta_to_db_pin [get_pins $buffer/Y]]
+    [$output getNet] setSigType CLOCK
+    incr buffers
+    puts "eco_slew: round $round, clock net $name: [llength $group] loads behind $buffer at\
+      ([ord::dbu_to_microns $centre_x], [ord::dbu_to_microns $centre_y])"
+  }
+  return $buffers
+}
+
 lassign [violating_nets] pins targets
 puts "eco_slew: $pins pins over a limit, on [llength $targets] nets: [lsort $targets]"
-if {![llength $targets]} {
+set clock_nets [clock_slew_pins]
+puts "eco_slew: [dict size $clock_nets] clock nets with a pin over $::env(ECO_CLOCK_SLEW) ps"
+if {![llength $targets] && ![dict size $clock_nets]} {
   puts "eco_slew: nothing to buffer, the start database is written as it is"
   write_db $::env(RESULTS_DIR)/6_final.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
@@ -113,13 +182,14 @@ proc split_loads {loads limit {span 0}} {
     [split_loads [lrange $sorted $half end] $limit $span]]
 }
 
-# Insert one ECO buffer on a timing net, in front of the given pins, at x y (um);
-# returns the new buffer's name, which is the given name with a number added
+# Insert one ECO buffer on a timing net, in front of the given pins, at x y (um),
+# of ECO_SLEW_BUFFER unless a cell is given; returns the new buffer's name
 # Without its own names the command crashes in this OpenROAD.
-proc eco_buffer {round sta_net pins x y} {
+proc eco_buffer {round sta_net pins x y {cell ""}} {
   if {![llength $pins]} { error "eco_slew: a buffer on [get_full_name $sta_net] with no load pin" }
+  if {$cell eq ""} { set cell $::env(ECO_SLEW_BUFFER) }
   incr ::eco_slew_buffers
-  set buffer [insert_buffer -net $sta_net -load_pins $pins -buffer_cell $::env(ECO_SLEW_BUFFER) \
+  set buffer [insert_buffer -net $sta_net -load_pins $pins -buffer_cell $cell \
     -location [list $x $y] -buffer_name eco_slew_buffer_${round}_$::eco_slew_buffers \
     -net_name eco_slew_net_${round}_$::eco_slew_buffers]
   return [get_full_name $buffer]
@@ -208,8 +278,10 @@ proc split_net {round name span} {
 # No register or clock gate is resized, since that would move its clock pin
 # and so a clock wire: the nets that registers drive are buffered instead.
 proc repair_round {round nets} {
-  global block before masters
-  if {$::env(ECO_SLEW_MODE) eq "place"} {
+  global block before masters clock_nets
+  if {![llength $nets]} {
+    # Only clock pins to mend
+  } elseif {$::env(ECO_SLEW_MODE) eq "place"} {
     # Every net over a limit is split by place
     foreach name $nets {
       split_net $round $name [ord::microns_to_dbu $::env(ECO_SLEW_GROUP_SPAN)]
@@ -241,6 +313,13 @@ proc repair_round {round nets} {
       if {[eco_net_shape [$block findNet $name]] ne [dict get $before $name]} continue
       puts "eco_slew: round $round, $name left by repair and still over a limit"
       split_net $round $name 0
+    }
+  }
+
+  # Clock nets with a slow pin, in the first round
+  if {$round == 1} {
+    dict for {name slow} $clock_nets {
+      split_clock_net $round $name $slow
     }
   }
 
