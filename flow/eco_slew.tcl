@@ -89,10 +89,35 @@ proc clock_slew_pins {} {
   return $nets
 }
 
-# Split a clock net's loads by place into groups no wider or taller than
-# ECO_CLOCK_SPAN um, and put each group that holds a slow pin and lies farther
-# than the span from the driver behind an ECO_CLOCK_BUFFER at its centre, on a
-# net of its own marked as a clock; returns the number of buffers
+# Group loads {pin x y} that lie within span (DBU, in x plus y) of each other,
+# directly or through other loads of the group
+proc link_loads {loads span} {
+  set groups {}
+  set left $loads
+  while {[llength $left]} {
+    set group [list [lindex $left 0]]
+    set left [lrange $left 1 end]
+    for {set index 0} {$index < [llength $group]} {incr index} {
+      lassign [lindex $group $index] -> x y
+      set far {}
+      foreach load $left {
+        if {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y) <= $span} {
+          lappend group $load
+        } else {
+          lappend far $load
+        }
+      }
+      set left $far
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Group a clock net's loads by place (link_loads, within ECO_CLOCK_SPAN um),
+# and put each group that holds a slow pin and lies farther than the span from
+# the driver behind an ECO_CLOCK_BUFFER at its centre, on a net of its own
+# marked as a clock; returns the number of buffers
 # The buffer's input then takes the long wire, which sign-off doesn't hold to
 # the clock pins' limit, and its output reaches the group's pins within the
 # span. Pins are taken from the timer and placed from the database, so no
@@ -111,7 +136,7 @@ proc split_clock_net {round name slow} {
   }
   set span [ord::microns_to_dbu $::env(ECO_CLOCK_SPAN)]
   set buffers 0
-  foreach group [split_loads $loads [llength $loads] $span] {
+  foreach group [link_loads $loads $span] {
     set pins [lmap load $group { lindex $load 0 }]
     set held 0
     foreach pin $pins {
