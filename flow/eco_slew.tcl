@@ -89,6 +89,89 @@ proc clock_slew_pins {} {
   return $nets
 }
 
+# The cell or net that a clock net's tree starts from: its drivers are followed
+# back through buffers, so leaves of one gated clock share the clock gate
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "net [$net getName]" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "cell [$inst getName]" }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "cell [$inst getName]" }
+  }
+}
+
+# Leaves of the clock trees: clock nets driven by a buffer with a register
+# clock pin among their loads, as a dict of net name to {root x y}, where x y
+# is the driver's place
+proc clock_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        incr sinks
+      }
+    }
+    if {$driver eq "" || !$sinks || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict set leaves [$net getName] [concat [list [clock_root $net]] [$driver getLocation]]
+  }
+  return $leaves
+}
+
+# Move each slow clock pin of a net to the nearest other leaf of the same clock
+# gate or port, when that leaf's driver lies within ECO_CLOCK_SPAN um of the
+# pin's cell and nearer than its own driver; returns the pins left where they
+# were
+# The leaves of one tree are balanced, so the move keeps the pin's latency
+# close to what it was, where a buffer in front of it would add its delay and
+# that of the long wire: in the first trial of run 28, such a buffer made
+# u_refcount.list_valid_q[1][9] 84 ps later at FF and left four hold paths
+# into the three moved flops at -34 ps.
+proc move_clock_pins {round name slow leaves} {
+  set block [ord::get_db_block]
+  set net [sta::sta_to_db_net [get_nets $name]]
+  set span [ord::microns_to_dbu $::env(ECO_CLOCK_SPAN)]
+  if {![dict exists $leaves [$net getName]]} {
+    puts "eco_slew: round $round, clock net $name is no leaf driven by a buffer"
+    return $slow
+  }
+  lassign [dict get $leaves [$net getName]] root own_x own_y
+  set left {}
+  foreach pin_name $slow {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance [expr {abs($own_x - $x) + abs($own_y - $y)}]
+    dict for {leaf place} $leaves {
+      lassign $place leaf_root leaf_x leaf_y
+      if {$leaf eq [$net getName] || $leaf_root ne $root} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance && $distance <= $span} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      lappend left $pin_name
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    puts "eco_slew: round $round, clock pin $pin_name moved from $name to $best,\
+      whose driver stands [ord::dbu_to_microns $best_distance] um away ($root)"
+  }
+  return $left
+}
+
 # Group loads {pin x y} that lie within span (DBU, in x plus y) of each other,
 # directly or through other loads of the group
 proc link_loads {loads span} {
@@ -114,7 +197,8 @@ proc link_loads {loads span} {
   return $groups
 }
 
-# Group a clock net's loads by place (link_loads, within ECO_CLOCK_SPAN um),
+# For slow pins that no leaf near them can take: group a clock net's loads by
+# place (link_loads, within ECO_CLOCK_SPAN um),
 # and put each group that holds a slow pin and lies farther than the span from
 # the driver behind an ECO_CLOCK_BUFFER at its centre, on a net of its own
 # marked as a clock; returns the number of buffers
@@ -343,8 +427,10 @@ proc repair_round {round nets} {
 
   # Clock nets with a slow pin, in the first round
   if {$round == 1} {
+    set leaves [clock_leaves]
     dict for {name slow} $clock_nets {
-      split_clock_net $round $name $slow
+      set left [move_clock_pins $round $name $slow $leaves]
+      if {[llength $left]} { split_clock_net $round $name $left }
     }
   }
 

@@ -135,7 +135,7 @@ judge, so run `make place` again after a local `make ci`.
 | Command | What it does |
 | --- | --- |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The flow stages, into `build/flow`; the router took nine passes and 3 h 50 min at 8 threads in run 18, and `make route DETAILED_ROUTE_END_ITERATION=1` stops it after its second pass, as in runs 09 and 12 |
-| `make eco` | Timing ECO on the routed database in two stages. The slew stage (`flow/eco_slew.tcl`) buffers only the nets with a pin over its slew or capacitance limit in sign-off's extraction, with every other net and cell held, and routes only the nets that changed, in two passes: `repair_design` (variant `slew`), then, on sign-off's extraction of that result, a split by place of the nets still over a limit, with repeaters at most 60 um apart (variant `slew2`). The threshold voltage stage (`flow/eco_vt.tcl`, variant `eco`) then swaps LVT cells on paths under 10 ps of setup slack for SLVT twins, with no wire changed. The `eco` variant's final database is A0's for the views, `make signoff` and `make b0`. It runs again when the finished database or one of the ECO's files differs from the ones it started from, stops when a pass's detailed route leaves a router marker, and each pass ends with `make wire-growth` |
+| `make eco` | Timing ECO on the routed database in two stages. The slew stage (`flow/eco_slew.tcl`) buffers only the nets with a pin over its slew or capacitance limit in sign-off's extraction, with every other net and cell held, and routes only the nets that changed, in two passes: `repair_design` (variant `slew`), then, on sign-off's extraction of that result, a split by place of the nets still over a limit, with repeaters at most 60 um apart (variant `slew2`). Each pass also puts a far group of register clock pins over 65 ps at SS behind a clock buffer of the tree's own cell, since sign-off holds clock pins to 60 ps at TT. A detailed route that stops with DRT-1231 (a pin without access point) lists that pin's net, and the pass runs again in a new session, which destroys the listed nets' wires before it routes (`scripts/eco_retry.sh`, up to four sessions). The threshold voltage stage (`flow/eco_vt.tcl`, variant `eco`) then swaps LVT cells on paths under 10 ps of setup slack for SLVT twins, with no wire changed. The `eco` variant's final database is A0's for the views, `make signoff` and `make b0`. It runs again when the finished database or one of the ECO's files differs from the ones it started from, stops when a pass's detailed route leaves a router marker, and each pass ends with `make wire-growth` |
 | `make wire-growth` | Lists the routed nets that an ECO stage (`WIRE_RESULTS`, the `eco` variant by default) made over 1.5 times and 20 um longer, and fails if there are any |
 | `make congestion-picture` | The global router's usage map, with the detailed router's markers once routed (`PICTURE_DB`, `PICTURE_PNG`) |
 | `make b0` | B0 from A0's routed database: B0 synthesis, the netlist patch and its proof (`make b0-patch`), the layout ECO (`make b0-layout`; the three are `make b0-place`) and its detailed routing (`make b0-route`) |
