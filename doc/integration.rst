@@ -7,23 +7,23 @@ its abstract LEF and time it from its Liberty views, one for the slow corner and
 one for the fast corner. Signals inside the block route on M2 to M7, and M8 and
 M9 carry its power grid.
 
-A0 is signed off. Run 26 is what ``make signoff`` built at commit 0b48ad3
-from a clean checkout and signed off: run 18's routed layout, rebuilt, after
-the timing ECO (``make eco``). Its slew stage buffers only the nets over the
-slew or capacitance limit and routes only those, in two passes, and its
-threshold voltage stage swaps LVT cells for SLVT twins of the same footprint.
-It is clean in routing, DRC and LVS, and meets setup, hold, slew and
-capacitance at every corner in both modes (see Status). B0 is not signed off
-(see Revision B0). The views of run 26 are A0's hand-off views, and every
-measured figure on this page is from run 26's database.
+A0 is signed off. Run 28 is its layout: the base layout that ``make
+signoff`` routed in run 27 from a clean checkout at commit 3ce9ec3, and the
+timing ECO (``make eco``) of commit 8e74aa7 on it. The slew stage buffers
+only the nets over the slew or capacitance limit and moves the clock pins over
+the clock slew limit to a nearer leaf of their own tree, and routes only those
+nets; the threshold voltage stage swaps LVT cells for SLVT twins of the same
+footprint. It is clean in routing, DRC and LVS, and meets setup, hold, slew and
+capacitance at every corner in both modes (see Status). Every measured figure
+on this page is from run 28's database, whose views ``make views`` writes.
 
-Those views are of the RTL before two later changes, which have no signed-off
-layout yet (run 27). The restart now copies the retirement map with the retire
-of its own cycle (interface page, Restart and replay), so that a flush of the
-group after a retiring one keeps that retire's writes. Run 26's layout loses
-them and can hand out a tag that is still mapped. The constraints now also
-raise the setup and hold requirements at the SRAM macro inputs by 10% (Port
-budgets), while run 26 was timed with the view's 50 ps.
+Run 28's RTL restarts by copying the retirement map with the retire of its own
+cycle (interface page, Restart and replay), so that a flush of the group after
+a retiring one keeps that retire's writes, and its constraints raise the setup
+and hold requirements at the SRAM macro inputs by 10% (Port budgets). Release
+1.0's views (run 26) have neither: that layout loses those writes and can hand
+out a tag that is still mapped. B0 has not been built on run 28's database
+(see Revision B0).
 
 Pins
 ----
@@ -91,17 +91,21 @@ no transfer is addressed to the slave, and the core domain runs on.
      - 1.176 ns (850 MHz)
      - 10 ns
      - Every unit but the AHB slave, and the nine macros
-     - 75.1 / 47.3 ps
+     - 34.1 / 22.4 ps
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - The AHB slave and the fabric side of the register bridge
-     - 17.8 / 7.9 ps
+     - 17.9 / 8.1 ps
 
 Each clock has its own tree of BUFx12 LVT buffers, built by the block's flow.
-The skews were measured on the routed database of run 26 with the extracted
-parasitics and no derates (``make measure``). Its insertion delays were not
-recorded. The insertion delay is already inside the Liberty views, so balance
+The skews and insertion delays were measured on the routed database of run
+28 with the flow's extracted parasitics and no derates (``make measure``).
+From the clock pin, ``core_clk`` reaches its flops after 349.8 to 383.9 ps at
+SS (mean 366.5 ps) and 201.0 to 223.4 ps at FF (mean 211.2 ps), and its
+macros after 347.9 to 368.9 ps and 202.6 to 215.7 ps; ``fabric_clk`` reaches
+its flops after 139.0 to 156.9 ps at SS (mean 152.2 ps) and 80.6 to 88.7 ps at
+FF (mean 86.0 ps). The insertion delay is already inside the Liberty views, so balance
 your tree to the clock pins of the block and not to its registers.
 
 Resets and synchronizers
@@ -263,15 +267,15 @@ scaled by 0.9 early and 1.1 late, and the setup and hold requirements at the
 macro inputs are both raised by 10%, to 55 ps against the view's 50 ps.
 
 The retire and recovery inputs are registered at the pins, and the rename
-inputs have about 590 ps of logic inside the block. In run 26 every output
-meets its budget, the least by 17.1 ps at ``rn_lkp_share`` (see Status).
+inputs have about 590 ps of logic inside the block. In run 28 every output
+meets its budget, the least by 26.7 ps at ``rn_lkp_share`` (see Status).
 
 Scan
 ~~~~
 
 In shift mode (``scan_en`` and ``test_mode`` at 1) the block has eight chains.
 Chains 0 to 6 run on ``core_clk`` and chain 7 on ``fabric_clk``, and every chain
-inverts its data, since the scan flop has only an inverted output. In run 26 the
+inverts its data, since the scan flop has only an inverted output. In run 28 the
 core chains hold 581 to 583 flops and the fabric chain 90, and a flush passed
 through all eight on the routed netlist.
 
@@ -327,11 +331,11 @@ adds to it at every cell and macro of the block.
      - 3% (21 mV)
      - 0.69% (4.8 mV)
    * - ``VSS``
-     - 2.65% (18.5 mV)
+     - 2.65% (18.6 mV)
      - 3% (21 mV)
-     - 0.35% (2.5 mV)
+     - 0.35% (2.4 mV)
 
-Both figures are from the sign-off run of run 26, at 0.7 V. They rest on the
+Both figures are from the sign-off run of run 28, at 0.7 V. They rest on the
 macros' power, which is itself an estimate.
 
 Estimates
@@ -351,7 +355,7 @@ view, so they are estimates.
      - The typical view is used at every corner with a 10% derate each way,
        about 240 ps clock to output at SS, and 55 ps of setup and of hold at
        the macro inputs
-   * - Block power, 60.14 mW on the workload at TT (run 26)
+   * - Block power, 60.15 mW on the workload at TT (run 28)
      - 36 mW of it is the nine macros at the configured 4 mW each
    * - IR drop on both rails
      - Each macro draws its configured 4 mW
@@ -361,15 +365,16 @@ Revision B0
 
 B0 changes one recovery rule in ``rru_replay_ctrl`` as an ECO on the routed A0
 database. The ports, their widths and their timing budgets are those of A0, so
-you integrate B0 with the same pins, grid and constraints. Run 26 (``make
-signoff`` from a clean checkout) routed B0 on A0's database of the same run
-with no router marker, and its sign-off found every frozen item as in A0. B0
-misses setup by 575.1 ps at the slow corner and 82.8 ps at the typical one, on
-the path through its new decision into the speculative map, so it is not
-signed off ("SIGNOFF OPEN rru_b0 (not signed off): 28 passed; open: slack").
-Its slew and capacitance items pass, as in A0. Use B0's views for
-floorplanning and timing budgets, not as a layout to tape out, until that path
-is closed.
+you integrate B0 with the same pins, grid and constraints. B0 has not been
+built on run 28's database: the netlist patch of ``make b0-patch`` found no
+patch that ABC proves equal to B0's synthesis, and one endpoint
+(``u_smap.map_q[29][2]``) stayed different in all six rounds. Release 1.0's
+B0 (run 26, on run 26's A0 database, RTL before the copy rule) routed with no
+router marker and every frozen item as in A0, but missed setup by 575.1 ps at
+the slow corner and 82.8 ps at the typical one, on the path through its new
+decision into the speculative map, so it was not signed off ("SIGNOFF OPEN
+rru_b0 (not signed off): 28 passed; open: slack"). Use B0's views for
+floorplanning and timing budgets only, not as a layout to tape out.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +405,11 @@ gives the rule in full.
 Status
 ------
 
-Run 26, ``make signoff`` from a clean checkout, ended with the verdict
-"SIGNOFF PASS rru: 28 passed" for A0. The figures that matter most to you are
-from run 26 (RTL of commit 2156c02, flow of commit a260e83, ECO of commit
-0b48ad3, variant ``eco``) unless the row names another source.
+Run 28's sign-off, ``signoff run signoff/rru.toml -D variant=eco -j 4
+--record`` on the final database of the timing ECO, ended with the verdict
+"SIGNOFF PASS rru: 28 passed". The figures below are from run 28 (base layout
+of run 27, RTL and flow of commit 3ce9ec3; ECO of commit 8e74aa7, variant
+``eco``) unless the row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -415,45 +421,47 @@ from run 26 (RTL of commit 2156c02, flow of commit a260e83, ECO of commit
      - 225.342 x 115.020 um, 221.022 x 110.700 um
      - Outline fixed at RTL freeze
    * - Logic cells at synthesis
-     - 93,023 (102,912 with buffers and ties)
-     - Run 11's synthesis of the RTL of commit 2156c02, which runs 18 to 26
-       reuse, ``signoff run --only size``
+     - 92,551 (102,177 with buffers and ties)
+     - Run 27's synthesis of the RTL of commit 3ce9ec3, ``signoff run``
+       (size)
    * - Standard cells routed, utilization
-     - 104,159, 47.91% of the core with taps and macros; 7,441 SLVT (7.14%),
+     - 103,186, 47.61% of the core with taps and macros; 9,836 SLVT (9.53%),
        23 RVT, the rest LVT
-     - Run 26, routed database, ``make measure``
+     - Run 28, routed database, ``make measure``
    * - Setup, func
-     - +5.5 ps at SS, +167.7 ps at TT, +247.7 ps at FF
-     - Run 26, ``signoff run``
+     - +10.0 ps at SS, +169.1 ps at TT, +247.3 ps at FF
+     - Run 28, ``signoff run``
    * - Output setup at SS
-     - +17.1 ps (``rn_lkp_share``)
-     - Run 26, ``signoff run``
+     - +26.7 ps (``rn_lkp_share``)
+     - Run 28, ``signoff run``
    * - Hold
-     - Met, +0.8 ps at the least, on a scan input at FF
-     - Run 26, ``signoff run``
+     - Met, +0.4 ps at the least, on a scan path at FF; the macro inputs held
+       to 55 ps
+     - Run 28, ``signoff run``
    * - core_clk skew at the flops, SS / FF
-     - 75.1 / 47.3 ps
-     - Run 26, ``make measure``
+     - 34.1 / 22.4 ps
+     - Run 28, ``make measure``
    * - Port register skew and clock slew
-     - Met at every corner, port skew 37.9 ps at SS, clock slew 50.4 ps at TT
-     - Run 26, ``signoff run``
+     - Met at every corner, port skew 17.1 ps at SS, clock slew 51.3 ps at TT
+     - Run 28, ``signoff run``
    * - Slew and capacitance
      - No pin over 320 ps or over its capacitance limit at any corner; worst
-       slew 319.9 ps at SS (``_102957_/A``), within 0.2 ps of the limit; worst
-       capacitance 19.93 fF against 23.04 fF
-     - Run 26, ``signoff run``
+       slew 319.7 ps at SS (``_101647_/A``), within 0.3 ps of the limit; worst
+       capacitance 18.57 fF against 23.04 fF
+     - Run 28, ``signoff run``
    * - Routing, DRC, LVS
      - No router marker, short or open; the deck's rules clean; no LVS short
        or open
-     - Run 26, ``signoff run``
+     - Run 28, ``signoff run``
    * - IR drop
-     - 2.65% at most, 18.5 mV (an estimate: the macro has a typical-only view)
-     - Run 26, ``signoff run``
+     - 2.65% at most, 18.6 mV (an estimate: the macro has a typical-only view)
+     - Run 28, ``signoff run``
    * - Power on the workload at TT
-     - 60.14 mW (an estimate, for the same reason)
-     - Run 26, ``signoff run``
+     - 60.15 mW (an estimate, for the same reason)
+     - Run 28, ``signoff run``
 
-Before the ECO, run 21's layout missed setup by 91.7 ps at SS and output setup
-by 35.2 ps, with 330 pins over the slew limit. The views of ``make views``
+Before the ECO, run 27's base layout missed setup by 113.7 ps at SS and output
+setup by 31.2 ps, with 276 pins over the slew limit and 3 clock pins over the
+clock slew limit. The views of ``make views``
 hold SLVT cells, so the GDS merge and any flat timing of the block need the
 SLVT cell library beside the LVT and RVT ones.

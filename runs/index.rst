@@ -6,7 +6,7 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12, 18 to 22 and 24 to 27. Hold is the worst
+after extraction from the routed layout for runs 09, 12, 18 to 22 and 24 to 28. Hold is the worst
 hold slack at the fast corner there (for runs 18 to 22 and 24 to 27, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
@@ -296,3 +296,15 @@ count after its first pass, and after later passes where a run reached them.
      - 52,446 (0 after the ninth); 3,761 and 4,372 in the slew stage's two
        attempts (611 left)
      - 10,938
+   * - `28 <28-slew-restart-and-clock-leaves.rst>`_
+     - Timing ECO on run 27's base layout and A0 sign-off (PASS); the
+       router restarted in a new session after DRT-1231; B0's patch not
+       proved, no B0
+     - 102,177
+     - +10.0
+     - 0
+     - +0.4
+     - 0
+     - 3,561 in each session of the slew stage (0 after the seventh pass of
+       the second)
+     - 10,944

@@ -2,19 +2,19 @@ name,figure,value
 rru,bench_cycles,2936
 rru,bench_full_replay_cycles,32
 rru,bench_latency_excess_cycles,0
-rru,cell_area_um2,11016.9
+rru,cell_area_um2,10944
 rru,core_area_um2,24467.1
 rru,die_area_um2,25918.8
 rru,excepted_endpoints,1352
 rru,exceptions,16
-rru,hold_slack_ns,0.000826
+rru,hold_slack_ns,0.00036
 rru,max_delays_ns,13.676
 rru,period_ns,1.176
-rru,power_mw,60.1404
-rru,setup_slack_ns,0.005484
-rru,synth_cells,102912
+rru,power_mw,60.1483
+rru,setup_slack_ns,0.01001
+rru,synth_cells,102177
 rru,timed_endpoints,18133
-rru,wire_length_um,930775
+rru,wire_length_um,973149
 rru_b0,bench_cycles,2942
 rru_b0,bench_full_replay_cycles,32
 rru_b0,bench_latency_excess_cycles,0

@@ -11,9 +11,9 @@ port on `fabric_clk` at 400 MHz.
 
 ![Routed rru, flops coloured by unit, macros in black](doc/placed.png)
 
-The picture is the routed layout of run 26, `make signoff` from a clean
-checkout at commit 0b48ad3: run 18's layout rebuilt (RTL of commit 2156c02, flow of commit
-a260e83) and the timing ECO with the slew stage's two passes, variant `eco` (`make picture`): flops of `rru_smap` blue, `rru_replay_merge`
+The picture is the routed layout of run 28: run 27's base layout (RTL and
+flow of commit 3ce9ec3) and the timing ECO of commit 8e74aa7, variant `eco`
+(`make picture`): flops of `rru_smap` blue, `rru_replay_merge`
 orange, `rru_rmap` green, `rru_refcount` red, `rru_replay_ctrl` purple,
 registers and AHB slave pink and grey, other cells light grey. Hatched rows
 hold only filler. The count, share and map registers stand in tag slices under
@@ -21,20 +21,17 @@ the north pins, and the nine SRAMs in a row along the south edge.
 
 ## Targets and results
 
-The RTL and constraints at the head of this repository have **no signed-off
-layout**. Since release 1.0 the restart copies the retirement map with the
-retire of its own cycle, so that a flush of the group after a retiring one
-keeps that retire's writes. Release 1.0's layout loses them and can then hand
-out a tag that is still mapped. The constraints also raise the setup and hold
-requirements at the SRAM macro inputs by 10%, to 55 ps. Run 27 (`make signoff`
-from a clean checkout at commit 3ce9ec3) routed the base layout of that RTL
-with no router marker, but its timing ECO stopped in the slew stage, whose
-first pass left 611 router markers after a DRT-1231 retry (runs/27). Sign-off
-of that base layout finds hold met with the 55 ps macro checks (+3.9 ps at the
-least), and setup (-113.7 ps at SS), 276 slew pins and 3 clock pins over the
-clock slew limit still to be closed by the ECO. Neither level was signed off
-in that run, and B0 was not built. The layout figures
-below are run 26's, of the RTL before the change, unless a row names run 27.
+A0 of the head RTL and constraints is **signed off** in run 28: `SIGNOFF PASS
+rru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record` (setup +10.0 ps at SS, hold +0.4 ps at FF with the macro inputs held
+to 55 ps, worst slew 319.7 ps, clock slew 51.3 ps, routing, DRC and LVS
+clean). Run 28 is the timing ECO of commit 8e74aa7 on run 27's base layout
+(RTL and flow of commit 3ce9ec3). Since release 1.0 the restart copies the
+retirement map with the retire of its own cycle, and the constraints raise the
+setup and hold requirements at the SRAM macro inputs by 10%, to 55 ps. B0 has
+**not** been built on run 28's database: `make b0-patch` found no patch that
+ABC proves equal to B0 (one endpoint, `u_smap.map_q[29][2]`, in all six
+rounds). The B0 figures below are run 26's, on release 1.0's A0 (runs/28).
 
 In run 26, A0 is **signed off**: `SIGNOFF PASS rru: 28 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults, record`. B0 is **not signed off**:
