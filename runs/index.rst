@@ -7,7 +7,7 @@ comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
 after extraction from the routed layout for runs 09, 12, 18 to 22 and 24 to 28. Hold is the worst
-hold slack at the fast corner there (for runs 18 to 22 and 24 to 27, the least over every corner). The DRC column gives the detailed router's own marker
+hold slack at the fast corner there (for runs 18 to 22 and 24 to 28, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::

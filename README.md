@@ -33,29 +33,22 @@ setup and hold requirements at the SRAM macro inputs by 10%, to 55 ps. B0 has
 ABC proves equal to B0 (one endpoint, `u_smap.map_q[29][2]`, in all six
 rounds). The B0 figures below are run 26's, on release 1.0's A0 (runs/28).
 
-In run 26, A0 is **signed off**: `SIGNOFF PASS rru: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`. B0 is **not signed off**:
-`SIGNOFF OPEN rru_b0 (not signed off): 28 passed; open: slack`, with setup
-missed by 575.1 ps at SS and 82.8 ps at TT through its new decision.
+The timing ECO (`make eco`) works in two stages on the routed base layout.
+The slew stage buffers only the nets that sign-off's extraction finds over the
+slew or capacitance limit, moves register clock pins over the clock slew limit
+to the nearest leaf of their own clock gate, and routes only the nets it
+changed. The threshold voltage stage swaps LVT cells on paths under 10 ps of
+setup slack for their SLVT twins, which have the same footprint and pins. In
+run 28 the base layout missed setup by 113.7 ps at SS, with 276 slew pins and
+3 clock pins over their limits; after the ECO every item passes at every
+corner in both modes.
 
-Run 26 rebuilt A0 by `make signoff` from a clean checkout at commit 0b48ad3:
-the base layout came out with the same SHA-256 as runs 22 and 25 (run 18's
-tag-band placement routed with no router marker, setup -91.7 ps at SS). The
-timing ECO (`make eco`) then works in two stages. The slew stage buffers only
-the nets that sign-off's extraction finds over the slew or capacitance limit,
-with every other net and cell held, and routes only the nets it changed: a
-first pass by `repair_design`, and a second that splits by place the nets
-still over a limit in sign-off's extraction of the first pass (5 cells added
-in run 26). The threshold voltage stage swaps LVT cells on paths under 10 ps
-of setup slack for their SLVT twins, which have the same footprint and pins.
-On that layout every setup, output, hold, slew and capacitance item passes at
-every corner in both modes (setup +5.5 ps at SS, hold +0.8 ps at FF, worst
-slew 319.9 ps against 320 ps), 7.14% of the cells are SLVT, and routing, DRC
-and LVS stay clean. The same run built B0 on that database and routed it with
-no router marker and every frozen item as in A0. Its netlist is proved equal
-to the B0 RTL and it adds 110 cells, but its new decision misses setup, the
-one item `signoff/pending` lists. Two faster forms of that decision break the
-limit of under 100 gates (runs/17).
+Release 1.0 (run 26, RTL before the copy rule) built B0 on its A0 database:
+routed with no router marker and every frozen item as in A0, proved equal to
+the B0 RTL, 110 cells added, but `SIGNOFF OPEN rru_b0 (not signed off): 28
+passed; open: slack`, setup missed by 575.1 ps at SS and 82.8 ps at TT through
+its new decision, the one item `signoff/pending` lists. Two faster forms of
+that decision break the limit of under 100 gates (runs/17).
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -63,27 +56,24 @@ limit of under 100 gates (runs/17).
 | Recovery latency over ceil(k/3)+3 | at most 0 | 0 | bench, every recovery of every run |
 | Bench, mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit a34c368 |
 | Coverage | 90% of lines and branches | 99.15% and 99.10% | `signoff --only coverage`, commit a34c368 |
-| Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 93,023 logic cells (102,912 with buffers and ties), passing; 98,801 for run 09's RTL | synthesis of run 11, RTL of commit 2156c02 with the reset copies, `signoff run --only size` |
-| Utilization | 48% at floorplan | 47.9% at floorplan, 47.91% routed and after the ECO | run 08, run 26 routed, `scripts/measure_cells.py` |
-| core_clk setup at SS | met after extraction | +5.5 ps after the ECO (the base layout before it: -91.7 ps, TNS -20.94 ns) | run 26, `signoff run`, `make signoff` at commit 0b48ad3 |
-| Hold at FF | met after extraction | +0.8 ps after the ECO (+5.9 ps before it) | runs 21 and 26, `signoff run` |
-| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 75.1 / 47.3 ps, fabric_clk 17.8 / 7.9 ps | run 26 routed database, extracted, `make measure` |
-| SLVT share | at most 25% | 7.14% of cells (7,441), 9.47% of cell area; 23 RVT cells | run 26 routed database, `scripts/measure_cells.py` |
-| Scan | 8 chains under 600 flops | 7 of 581 to 583, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh`, runs 18, 20, 22, 25 and 26 |
-| Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | runs 18, 21, 22, 25 and 26, `signoff run` |
-| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 26: setup +5.5 / +167.7 / +247.7 ps at SS / TT / FF, hold +0.8 ps least; no pin over the slew limit (worst 319.9 / 311.6 / 318.6 ps at SS / TT / FF) or a capacitance limit. Port skew (37.9 ps) and clock slew (50.4 ps) met in both. Run 25: 3 / 2 / 1 slew pins; run 22: 182 / 142 / 172 and 1 capacitance pin | runs 22, 25 and 26, `signoff run` |
-| Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.14 mW on the workload; IR 2.65% at most (18.5 mV) (estimates: the macro has a typical-only view) | run 26, `signoff run` |
-| B0 ECO size | at most 300 cells added or moved | 110 added (the patch and its repair buffers), none moved, resized or removed, no flop; 89 start cells with moved pins; proved equal to B0 over 4,936 endpoints; routed with no marker | run 26, on run 26's A0 database, `signoff run` (`eco_cells`, `frozen`) |
-| B0 timing in sign-off | as A0 | setup -575.1 ps at SS (513 endpoints) and -82.8 ps at TT through the new decision, +175.6 ps at FF; hold +0.3 ps; no slew or capacitance pin | run 26, `signoff run signoff/rru_b0.toml` |
+| Cells | 100,000 planned (first estimated at 50,000), at most 150,000 at synthesis | 92,551 logic cells (102,177 with buffers and ties), passing | synthesis of run 27, RTL of commit 3ce9ec3, `signoff run` (size) in run 28 |
+| Utilization | 48% at floorplan | 47.9% at floorplan, 47.61% after the ECO | run 08; run 28 routed, `make measure` |
+| core_clk setup at SS | met after extraction | +10.0 ps after the ECO (the base layout before it: -113.7 ps, TNS -42.16 ns) | run 28, `signoff run`, ECO of commit 8e74aa7 on run 27's base (commit 3ce9ec3) |
+| Hold at FF | met after extraction | +0.36 ps after the ECO, with the macro inputs held to 55 ps (+3.9 ps before it) | runs 27 and 28, `signoff run` |
+| Clock skew at the flops, SS / FF | as small as the port budgets need | core_clk 34.1 / 22.4 ps, fabric_clk 17.9 / 8.1 ps | run 28 routed database, extracted, `make measure` |
+| SLVT share | at most 25% | 9.53% of cells (9,836), 12.8% of cell area; 23 RVT cells | run 28 routed database, `make measure` |
+| Scan | 8 chains under 600 flops | 7 of 581 to 583, 1 of 90; flush passes on the routed netlist | `tests/scan/run.sh`, runs 18, 20, 22, 25, 26 and 28 |
+| Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | run 28, `signoff run` (also runs 18, 21, 22, 25 and 26) |
+| Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 28: setup +10.0 / +169.1 / +247.3 ps at SS / TT / FF, output setup +26.7 ps, hold +0.36 ps least; no pin over the slew limit (worst 319.7 / 301.4 / 306.1 ps at SS / TT / FF) or a capacitance limit. Port skew (17.1 ps) and clock slew (51.3 ps) met in both. Run 27's base: 276 slew pins, clock slew 90.9 ps | runs 27 and 28, `signoff run` |
+| Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.15 mW on the workload; IR 2.65% at most (18.6 mV) (estimates: the macro has a typical-only view) | run 28, `signoff run` |
+| B0 ECO size | at most 300 cells added or moved | run 28: not built (patch not proved). Run 26: 110 added, none moved, resized or removed, no flop; proved equal to B0 over 4,936 endpoints; routed with no marker | run 26, on run 26's A0 database (release 1.0), `signoff run` (`eco_cells`, `frozen`) |
+| B0 timing in sign-off | as A0 | run 28: not built. Run 26: setup -575.1 ps at SS (513 endpoints) and -82.8 ps at TT through the new decision, +175.6 ps at FF; hold +0.3 ps | run 26, `signoff run signoff/rru_b0.toml` |
 
-Every run 18, 21, 22, 25 and 26 figure comes from the RTL of commit 2156c02
-and the flow of commit a260e83; run 22's from that layout and the ECO of commit
-4500164, run 25's from the same layout and the ECO of commit 3ae5189, and run
-26's from the same layout and the ECO of commit 0b48ad3, with B0 from the B0
-scripts of commit a9565bd (`make signoff` at commit 0b48ad3, pending list of
-commit 5792fe5). Run 27's come from the RTL and flow of commit 3ce9ec3. Open
-items of the signed-off layouts are listed in `signoff/pending`, with their
-figures.
+Run 28's figures come from run 27's base layout (RTL and flow of commit
+3ce9ec3) and the ECO of commit 8e74aa7. Run 26's (release 1.0) come from the
+RTL of commit 2156c02, the flow of commit a260e83 and the ECO of commit
+0b48ad3, with B0 from the B0 scripts of commit a9565bd. Open items of the
+signed-off layouts are listed in `signoff/pending`, with their figures.
 
 ## Release 1.0
 
