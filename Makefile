@@ -14,7 +14,7 @@ VIEWS := build/views
 
 .PHONY: synth outline floorplan global-place place place-repair timing-place check-floorplan \
 	check-placed xprop function early early-b0 ci cts route finish eco eco-run slew-pass eco-parasitics wire-growth views views-b0 views-write macro-liberty scan-flush \
-	measure measure-cells picture congestion-picture signoff signoff-a0 signoff-b0 signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-place b0-layout b0-layout-fault b0-route b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
+	measure measure-cells picture congestion-picture signoff signoff-a0 signoff-b0 signoff-verdicts b0-copy b0-synth b0-function b0-netlist b0-patch b0-patch-fault b0 b0-place b0-layout b0-layout-fault b0-route b0-hold b0-except b0-frozen clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
 # Synthesis
 synth:
@@ -227,6 +227,28 @@ b0-route:
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc
 	$(ORFS_B0) do-6_report do-gds
 	$(MAKE) --no-print-directory b0-frozen
+	$(MAKE) --no-print-directory b0-hold
+
+# Hold repair of B0's final database on sign-off's extraction of it
+# The stage routes again and writes a new final database only where it adds a
+# buffer (listed in b0_hold_buffers.txt).
+B0_PARASITICS := build/signoff/b0_parasitics
+
+b0-hold: macro-liberty
+	signoff run signoff/rru_b0.toml --only parasitics --out $(B0_PARASITICS)
+	test -s $(B0_PARASITICS)/parasitics/SS.spef
+	test -s $(B0_PARASITICS)/parasitics/FF.spef
+	rm -f $(B0_RESULTS)/b0_hold_buffers.txt $(B0_RESULTS)/restart_b0_hold.txt
+	scripts/eco_retry.sh $(B0_RESULTS)/restart_b0_hold.txt \
+		$(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/eco/b0_hold.tcl RUN_LOG_NAME_STEM=6_1_b0_hold \
+		B0_SPEF_SLOW=$(abspath $(B0_PARASITICS)/parasitics/SS.spef) \
+		B0_SPEF_FAST=$(abspath $(B0_PARASITICS)/parasitics/FF.spef)
+	test -f $(B0_RESULTS)/b0_hold_buffers.txt
+	if [ -s $(B0_RESULTS)/b0_hold_buffers.txt ]; then \
+		cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc && \
+		$(ORFS_B0) do-6_report do-gds && \
+		$(MAKE) --no-print-directory b0-frozen; \
+	fi
 
 # [frozen] except of the B0 sign-off from the start cells that the layout ECO
 # removed or moved, named after A0_RUN

@@ -132,6 +132,14 @@ export ECO_CLOCK_SLEW = 65
 export ECO_CLOCK_SPAN = 30
 export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
+# B0 hold repair (eco/b0_hold.tcl)
+# B0's detailed routing moves a few wires of A0's nets. A register input under
+# 1 ps of hold slack at FF on sign-off's extraction gets a buffer in front of
+# it, where its setup slack is over 100 ps.
+export B0_HOLD_MARGIN = 1
+export B0_HOLD_SETUP_GUARD = 100
+export B0_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+
 # Threshold voltage ECO
 # Paths are swapped up to 10 ps of setup slack, since sign-off read 3 port paths
 # at -1.9 ps that this session read as met (run 22). A cell is swapped to SLVT
