@@ -77,7 +77,7 @@ or run that shows it fixed. Test names are runs of the top-level testbench
      - One restart signal from ``rru_replay_ctrl`` drives the copy, the discard
        and the walk restart. B0 changes only the choice between restart and
        lowering
-     - Structure of ``rru_replay_ctrl``. The B0 revision is not built yet
+     - Structure of ``rru_replay_ctrl``
    * - R9
      - With ``core_rst_n`` asserted alone, gated map flops keep old tags while
        the counts mark tags 32 to 255 free

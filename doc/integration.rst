@@ -22,8 +22,8 @@ cycle (interface page, Restart and replay), so that a flush of the group after
 a retiring one keeps that retire's writes, and its constraints raise the setup
 and hold requirements at the SRAM macro inputs by 10% (Port budgets). Release
 1.0's views (run 26) have neither: that layout loses those writes and can hand
-out a tag that is still mapped. B0 has not been built on run 28's database
-(see Revision B0).
+out a tag that is still mapped. B0 is built on run 28's database in run 29
+but is not signed off (see Revision B0).
 
 Pins
 ----
@@ -365,16 +365,14 @@ Revision B0
 
 B0 changes one recovery rule in ``rru_replay_ctrl`` as an ECO on the routed A0
 database. The ports, their widths and their timing budgets are those of A0, so
-you integrate B0 with the same pins, grid and constraints. B0 has not been
-built on run 28's database: the netlist patch of ``make b0-patch`` found no
-patch that ABC proves equal to B0's synthesis, and one endpoint
-(``u_smap.map_q[29][2]``) stayed different in all six rounds. Release 1.0's
-B0 (run 26, on run 26's A0 database, RTL before the copy rule) routed with no
-router marker and every frozen item as in A0, but missed setup by 575.1 ps at
-the slow corner and 82.8 ps at the typical one, on the path through its new
-decision into the speculative map, so it was not signed off ("SIGNOFF OPEN
-rru_b0 (not signed off): 28 passed; open: slack"). Use B0's views for
-floorplanning and timing budgets only, not as a layout to tape out.
+you integrate B0 with the same pins, grid and constraints. Run 29 built B0
+on run 28's A0 database: 128 cells added and none of A0's moved, proved equal
+to B0's synthesis, routed with no router marker, and every frozen item as in
+A0. It misses setup by 471.8 ps at the slow corner and 22.9 ps at the typical
+one, on the path through its new decision into the speculative map, so it is
+not signed off ("SIGNOFF OPEN rru_b0 (not signed off): 28 passed; open:
+slack"). Everything else passes, hold included (+1.8 ps at FF). Use B0's
+views for floorplanning and timing budgets only, not as a layout to tape out.
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,8 @@ worst ``core_clk`` setup slack at the slow corner at the last stage reached. It
 comes with placement parasitics and ideal clocks from ``make timing-place`` for
 runs 01 to 04, 07, 11 and 13 and from the flow's resizing report for run 10, with
 global-route parasitics and the built tree for runs 05, 08, 14, 15 and 17, and
-after extraction from the routed layout for runs 09, 12, 18 to 22 and 24 to 28. Hold is the worst
-hold slack at the fast corner there (for runs 18 to 22 and 24 to 28, the least over every corner). The DRC column gives the detailed router's own marker
+after extraction from the routed layout for runs 09, 12, 18 to 22 and 24 to 29. Hold is the worst
+hold slack at the fast corner there (for runs 18 to 22 and 24 to 29, the least over every corner). The DRC column gives the detailed router's own marker
 count after its first pass, and after later passes where a run reached them.
 
 .. list-table::
@@ -308,3 +308,14 @@ count after its first pass, and after later passes where a run reached them.
      - 3,561 in each session of the slew stage (0 after the seventh pass of
        the second)
      - 10,944
+   * - `29 <29-b0-on-run-28.rst>`_
+     - B0 on run 28's A0 database: the patch proved after the side loads
+       were labelled by simulation, routed, a hold stage for a 0.43 ps scan
+       miss, and B0's sign-off (OPEN on setup through the new decision)
+     - 103,682 (B0)
+     - -471.8
+     - -174.7
+     - +1.8
+     - 0
+     - 1,599 (0 after the seventh); 126 in the hold stage (0 after the sixth)
+     - 10,961

@@ -28,10 +28,17 @@ to 55 ps, worst slew 319.7 ps, clock slew 51.3 ps, routing, DRC and LVS
 clean). Run 28 is the timing ECO of commit 8e74aa7 on run 27's base layout
 (RTL and flow of commit 3ce9ec3). Since release 1.0 the restart copies the
 retirement map with the retire of its own cycle, and the constraints raise the
-setup and hold requirements at the SRAM macro inputs by 10%, to 55 ps. B0 has
-**not** been built on run 28's database: `make b0-patch` found no patch that
-ABC proves equal to B0 (one endpoint, `u_smap.map_q[29][2]`, in all six
-rounds). The B0 figures below are run 26's, on release 1.0's A0 (runs/28).
+setup and hold requirements at the SRAM macro inputs by 10%, to 55 ps.
+
+B0 is built on run 28's A0 database (run 29) but is **not** signed off:
+`SIGNOFF OPEN rru_b0 (not signed off): 28 passed; open: slack`. Its setup
+misses by 471.8 ps at SS and 22.9 ps at TT through its new decision, the two
+items that `signoff/pending` lists. It is proved equal to the B0 RTL and
+routed with no router marker. Its ports, pins, outline, clock tree and A0's
+cells stay as in A0, hold is met (+1.8 ps at FF), and the ECO counts 128
+cells against the limit of 300. The hand-off views of A0 (run 28, `make views`) and
+of B0 (run 29, `make views-b0`) come from these two databases, and B0 goes
+out as the best routed B0 with its open items listed.
 
 The timing ECO (`make eco`) works in two stages on the routed base layout.
 The slew stage buffers only the nets that sign-off's extraction finds over the
@@ -43,12 +50,12 @@ run 28 the base layout missed setup by 113.7 ps at SS, with 276 slew pins and
 3 clock pins over their limits; after the ECO every item passes at every
 corner in both modes.
 
-Release 1.0 (run 26, RTL before the copy rule) built B0 on its A0 database:
-routed with no router marker and every frozen item as in A0, proved equal to
-the B0 RTL, 110 cells added, but `SIGNOFF OPEN rru_b0 (not signed off): 28
-passed; open: slack`, setup missed by 575.1 ps at SS and 82.8 ps at TT through
-its new decision, the one item `signoff/pending` lists. Two faster forms of
-that decision break the limit of under 100 gates (runs/17).
+B0 is an ECO on A0's final database (`make b0`). ABC proves the netlist patch
+equal to B0's synthesis, the new cells are placed with A0's cells held, and
+only the changed nets are routed. A hold stage on sign-off's extraction then
+buffers any register input that the routing left under 1 ps of hold slack.
+Two faster forms of the new decision break the limit of under 100 gates
+(runs/17).
 
 | Target | Specification | Measured | Made by |
 | --- | --- | --- | --- |
@@ -66,14 +73,15 @@ that decision break the limit of under 100 gates (runs/17).
 | Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | run 28, `signoff run` (also runs 18, 21, 22, 25 and 26) |
 | Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 28: setup +10.0 / +169.1 / +247.3 ps at SS / TT / FF, output setup +26.7 ps, hold +0.36 ps least; no pin over the slew limit (worst 319.7 / 301.4 / 306.1 ps at SS / TT / FF) or a capacitance limit. Port skew (17.1 ps) and clock slew (51.3 ps) met in both. Run 27's base: 276 slew pins, clock slew 90.9 ps | runs 27 and 28, `signoff run` |
 | Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.15 mW on the workload; IR 2.65% at most (18.6 mV) (estimates: the macro has a typical-only view) | run 28, `signoff run` |
-| B0 ECO size | at most 300 cells added or moved | run 28: not built (patch not proved). Run 26: 110 added, none moved, resized or removed, no flop; proved equal to B0 over 4,936 endpoints; routed with no marker | run 26, on run 26's A0 database (release 1.0), `signoff run` (`eco_cells`, `frozen`) |
-| B0 timing in sign-off | as A0 | run 28: not built. Run 26: setup -575.1 ps at SS (513 endpoints) and -82.8 ps at TT through the new decision, +175.6 ps at FF; hold +0.3 ps | run 26, `signoff run signoff/rru_b0.toml` |
+| B0 ECO size | at most 300 cells added or moved | 128 added (80 of the patch, 46 repair buffers, 2 hold buffers), none moved, resized or removed, no flop; proved equal to B0 over 4,936 endpoints; routed with no marker | run 29, on run 28's A0 database, `signoff run` (`eco_cells`, `frozen`) |
+| B0 timing in sign-off | as A0 | setup -471.8 ps at SS (716 endpoints) and -22.9 ps at TT through the new decision, +211.5 ps at FF; hold +1.8 ps; slew, capacitance, clock slew (51.3 ps) and port skew (16.8 ps) met | run 29, `signoff run signoff/rru_b0.toml` |
 
 Run 28's figures come from run 27's base layout (RTL and flow of commit
-3ce9ec3) and the ECO of commit 8e74aa7. Run 26's (release 1.0) come from the
-RTL of commit 2156c02, the flow of commit a260e83 and the ECO of commit
-0b48ad3, with B0 from the B0 scripts of commit a9565bd. Open items of the
-signed-off layouts are listed in `signoff/pending`, with their figures.
+3ce9ec3) and the ECO of commit 8e74aa7. Run 29's come from B0 on that
+database, with the patch and layout ECO of commit 0c37231 and the hold stage
+of commit 0472dd0. A0 and B0 were built in these separate steps, not by one
+`make signoff` from a clean checkout. Open items of the signed-off layouts
+are listed in `signoff/pending`, with their figures.
 
 ## Release 1.0
 
@@ -91,8 +99,7 @@ views-b0`).
   decision. With the release bars it fails on that item alone: `SIGNOFF FAIL
   rru_b0 (not signed off): 29 passed; failed: slack`.
 
-B0 goes out from its routed database of run 26, the best one, as the
-integration notes describe (runs/26).
+Release 1.0's B0 is run 26's routed database (runs/26).
 
 Release 1.0 predates the change to the restart's copy and the macro check
 derate. Its A0 and B0 lose the writes of a retire beside a flush of the next
@@ -125,7 +132,7 @@ judge, so run `make place` again after a local `make ci`.
 | `make eco` | Timing ECO on the routed database in two stages. The slew stage (`flow/eco_slew.tcl`) buffers only the nets with a pin over its slew or capacitance limit in sign-off's extraction, with every other net and cell held, and routes only the nets that changed, in two passes: `repair_design` (variant `slew`), then, on sign-off's extraction of that result, a split by place of the nets still over a limit, with repeaters at most 60 um apart (variant `slew2`). Each pass also puts a far group of register clock pins over 65 ps at SS behind a clock buffer of the tree's own cell, since sign-off holds clock pins to 60 ps at TT. A detailed route that stops with DRT-1231 (a pin without access point) lists that pin's net, and the pass runs again in a new session, which destroys the listed nets' wires before it routes (`scripts/eco_retry.sh`, up to four sessions). The threshold voltage stage (`flow/eco_vt.tcl`, variant `eco`) then swaps LVT cells on paths under 10 ps of setup slack for SLVT twins, with no wire changed. The `eco` variant's final database is A0's for the views, `make signoff` and `make b0`. It runs again when the finished database or one of the ECO's files differs from the ones it started from, stops when a pass's detailed route leaves a router marker, and each pass ends with `make wire-growth` |
 | `make wire-growth` | Lists the routed nets that an ECO stage (`WIRE_RESULTS`, the `eco` variant by default) made over 1.5 times and 20 um longer, and fails if there are any |
 | `make congestion-picture` | The global router's usage map, with the detailed router's markers once routed (`PICTURE_DB`, `PICTURE_PNG`) |
-| `make b0` | B0 from A0's routed database: B0 synthesis, the netlist patch and its proof (`make b0-patch`), the layout ECO (`make b0-layout`; the three are `make b0-place`) and its detailed routing (`make b0-route`) |
+| `make b0` | B0 from A0's routed database: B0 synthesis, the netlist patch and its proof (`make b0-patch`), the layout ECO (`make b0-layout`; the three are `make b0-place`) and its detailed routing (`make b0-route`), which ends with the hold stage (`make b0-hold`) |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and an SDC for each mode of the ECO's final database, into `build/views` |
 | `make views-b0` | The same views of B0's final database, into `build/views/b0` as `rru_b0.*` |
 | `make signoff` | The whole flow with the timing ECO and the views, then the scan flush, the measurements and `signoff run` on `rru` beside B0's synthesis, patch and layout ECO, then B0's detailed routing, views, scan flush, measurements and `signoff run` on `rru_b0`; fails unless both verdicts are PASS and every script passed |
