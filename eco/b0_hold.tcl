@@ -70,13 +70,7 @@ if {[dict size $targets]} {
   eco_legalize $buffers
   set touched [eco_drop_changed_wires $before]
   puts "b0_hold: [llength $touched] nets to route again: $touched"
-  source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_layer_adjustment $layer $::env(ECO_SLEW_LAYER_ADJUSTMENT)
-  }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_b0_hold.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+  eco_global_route b0_hold
   puts "b0_hold: global routing done ([elapsed])"
   set touched [eco_detailed_route $touched b0_hold]
   puts "b0_hold: detailed routing done ([elapsed])"

@@ -91,6 +91,22 @@ proc eco_restart_nets {name} {
   return $names
 }
 
+# Guides for the nets without wires on a routed database, with the flow's
+# layers and settings, reporting congestion to REPORTS_DIR/congestion_NAME.rpt
+# The wires already routed block their tracks in this route, so the flow's
+# capacity reductions for pin access would count them twice: in run 24's
+# first trial they took the global router's M2 resource from 526,847 in the
+# layout's own route to 213,578, and it sent a 41 um net 45 um north and back.
+proc eco_global_route {name} {
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer $::env(ECO_SLEW_LAYER_ADJUSTMENT)
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+}
+
 # Detailed routing of the nets without wires on a routed database, with the
 # flow's router settings, reporting markers to REPORTS_DIR/5_route_drc_NAME.rpt
 # Stops unless ECO_ROUTE_MIN_GB of memory is available, since the router needs

@@ -22,13 +22,7 @@ foreach name $names {
 }
 puts "eco_reroute: wires of [llength $names] nets destroyed: $names"
 
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  set_global_routing_layer_adjustment $layer $::env(ECO_SLEW_LAYER_ADJUSTMENT)
-}
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+eco_global_route reroute
 eco_detailed_route $names reroute
 check_antennas -report_file $::env(REPORTS_DIR)/reroute_antennas.log
 

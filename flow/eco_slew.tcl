@@ -457,18 +457,8 @@ proc repair_round {round nets} {
   set touched [eco_drop_changed_wires $before]
   puts "eco_slew: round $round, [llength $touched] nets to route again: $touched"
 
-  # Guides for the nets without wires, with the flow's layers and settings
-  # The wires already routed block their tracks in this route, so the flow's
-  # capacity reductions for pin access would count them twice: in run 24's
-  # first trial they took the global router's M2 resource from 526,847 in the
-  # layout's own route to 213,578, and it sent a 41 um net 45 um north and back.
-  source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_layer_adjustment $layer $::env(ECO_SLEW_LAYER_ADJUSTMENT)
-  }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_$round.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+  # Guides for the nets without wires (flow/eco_common.tcl)
+  eco_global_route slew_$round
   puts "eco_slew: round $round, global routing done ([elapsed])"
   return $touched
 }
