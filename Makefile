@@ -99,9 +99,12 @@ eco: finish
 		$(MAKE) --no-print-directory eco-run; \
 	fi
 
-# Sign-off's extraction of a variant's final database into ECO_PARASITICS
+# Sign-off's extraction of a variant's final database into ECO_PARASITICS, by
+# the configuration in EXTRACT_CONFIG (A0's by default)
+EXTRACT_CONFIG ?= signoff/rru.toml -D variant=$(EXTRACT_VARIANT)
+
 eco-parasitics: macro-liberty
-	signoff run signoff/rru.toml -D variant=$(EXTRACT_VARIANT) --only parasitics --out $(ECO_PARASITICS)
+	signoff run $(EXTRACT_CONFIG) --only parasitics --out $(ECO_PARASITICS)
 	test -s $(ECO_PARASITICS)/parasitics/SS.spef
 	test -s $(ECO_PARASITICS)/parasitics/FF.spef
 
@@ -234,10 +237,8 @@ b0-route:
 # buffer (listed in b0_hold_buffers.txt).
 B0_PARASITICS := build/signoff/b0_parasitics
 
-b0-hold: macro-liberty
-	signoff run signoff/rru_b0.toml --only parasitics --out $(B0_PARASITICS)
-	test -s $(B0_PARASITICS)/parasitics/SS.spef
-	test -s $(B0_PARASITICS)/parasitics/FF.spef
+b0-hold:
+	$(MAKE) --no-print-directory eco-parasitics EXTRACT_CONFIG=signoff/rru_b0.toml ECO_PARASITICS=$(B0_PARASITICS)
 	rm -f $(B0_RESULTS)/b0_hold_buffers.txt $(B0_RESULTS)/restart_b0_hold.txt
 	scripts/eco_retry.sh $(B0_RESULTS)/restart_b0_hold.txt \
 		$(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/eco/b0_hold.tcl RUN_LOG_NAME_STEM=6_1_b0_hold \

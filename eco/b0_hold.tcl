@@ -43,10 +43,8 @@ if {![dict size $targets]} {
     }
     puts "b0_hold: $name at [format %.2f $slack] ps of hold slack, [format %.1f $setup] ps of setup slack"
   }
-}
 
-# Put a buffer in front of each such input, beside its register
-if {[dict size $targets]} {
+  # Put a buffer in front of each such input, beside its register
   set before {}
   foreach net [$block getNets] {
     dict set before [$net getName] [eco_net_shape $net]
