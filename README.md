@@ -73,8 +73,8 @@ Two faster forms of the new decision break the limit of under 100 gates
 | Routing, DRC, LVS | sign-off clean | clean: no router marker, short or open, no DRC rule failing, no LVS short or open | run 28, `signoff run` (also runs 18, 21, 22, 25 and 26) |
 | Setup, hold, clocks in sign-off | met in both modes at SS, TT and FF | run 28: setup +10.0 / +169.1 / +247.3 ps at SS / TT / FF, output setup +26.7 ps, hold +0.36 ps least; no pin over the slew limit (worst 319.7 / 301.4 / 306.1 ps at SS / TT / FF) or a capacitance limit. Port skew (17.1 ps) and clock slew (51.3 ps) met in both. Run 27's base: 276 slew pins, clock slew 90.9 ps | runs 27 and 28, `signoff run` |
 | Power, IR drop | IR within 3% per rail, macros at 4 mW | 60.15 mW on the workload; IR 2.65% at most (18.6 mV) (estimates: the macro has a typical-only view) | run 28, `signoff run` |
-| B0 ECO size | at most 300 cells added or moved | 128 added (80 of the patch, 46 repair buffers, 2 hold buffers), none moved, resized or removed, no flop; proved equal to B0 over 4,936 endpoints; routed with no marker | run 29, on run 28's A0 database, `signoff run` (`eco_cells`, `frozen`) |
-| B0 timing in sign-off | as A0 | setup -471.8 ps at SS (716 endpoints) and -22.9 ps at TT through the new decision, +211.5 ps at FF; hold +1.8 ps; slew, capacitance, clock slew (51.3 ps) and port skew (16.8 ps) met | run 29, `signoff run signoff/rru_b0.toml` |
+| B0 ECO size | at most 300 cells added or moved | 128 added (80 of the patch, 46 repair buffers, 2 hold buffers), none moved, resized or removed, no flop; proved equal to B0 over 4,936 endpoints; routed with no marker | run 29, on run 28's A0 database, patch and layout ECO of commit 0c37231, hold stage of commit 0472dd0, `signoff run` (`eco_cells`, `frozen`) |
+| B0 timing in sign-off | as A0 | setup -471.8 ps at SS (716 endpoints) and -22.9 ps at TT through the new decision, +211.5 ps at FF; hold +1.8 ps; slew, capacitance, clock slew (51.3 ps) and port skew (16.8 ps) met | run 29 (commits 0c37231 and 0472dd0), `signoff run signoff/rru_b0.toml` |
 
 Run 28's figures come from run 27's base layout (RTL and flow of commit
 3ce9ec3) and the ECO of commit 8e74aa7. Run 29's come from B0 on that
